@@ -1,0 +1,83 @@
+Design review
+#############
+
+The plan was reviewed before design work by engineers who had no part in it,
+working from the statement of work and the plan alone. Each row is a fault
+that was shown with a concrete failing case. The specification carries every
+fix. A second reading of the plan found four more cases in the clock-domain
+crossings and the register port, listed from row 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Output row 0 needs smoothed row -1, which with mirrored raw rows needs raw rows 1 and 2 before row 2 exists. At the bottom, smoothed row H/2 needs a raw row already overwritten. CR1 and CR2 would give the previous frame's data.
+     - high
+     - Low-resolution edge rule: guide row -1 is guide row 1, guide row H/2 is guide row H/2-2, smoothed row -1 is row 0 and row H/2 is row H/2-1. Lines 1 and H+3 write no CR row.
+     - bench runs ``frames`` and ``workload`` (every pixel of the first and last rows, back-to-back frames with different content)
+   * - 2
+     - The shadow load sampled live fabric registers, so a write a few ns before the start-of-frame edge could be captured half old and half new, or metastable.
+     - high
+     - The pixel side requests at start of frame. The fabric side copies every setting into a transfer register in one hclk cycle and holds it until acknowledged. The shadow loads only from that copy.
+     - bench run ``sofrace``
+   * - 3
+     - One-domain reset broke the toggle handshake. After a pixel reset the update was lost, and after a fabric reset alone the pixel side loaded defaults.
+     - high
+     - Each domain's reset is synchronized into the other. A side in reset makes the other hold its handshake state and load nothing. A pixel reset reloads the shadow at the next start of frame. A fabric reset leaves the shadow as it is.
+     - bench runs ``pixreset`` and ``hreset``
+   * - 4
+     - An AHB-Lite transfer in the first cycle after hresetn rises was sampled while the register file was still in reset, so a write was lost or a read returned 0.
+     - high
+     - The address phase is captured by flops that hresetn releases directly, and the transfer waits until the register file's synchronized reset ends.
+     - bench run ``hreset``
+   * - 5
+     - With KNEE = 16,383 a full-scale clear kept full chroma and the knee slope divided by zero.
+     - high
+     - A clear of 16,383 forces the chroma scale to zero whatever the knee. KNEE stores at most 16,382.
+     - bench runs ``knee`` and ``regs``
+   * - 6
+     - The restructured loop equals the original form only if rounding is floor(v + 1/2). Rounding ties away from zero made about 0.8% of samples differ.
+     - medium
+     - Rounding is defined as adding 2^(F-1) and shifting right arithmetically. The reference model uses integers only.
+     - loop unit bench (negative exact halves, w = 0 and w = 2^F) and every bench frame
+   * - 7
+     - The loop target asked both for a 6.5 ns budget and for 25% slack, which disagree.
+     - medium
+     - One criterion: at least 1.0 ns of setup slack on path group ``smooth_loop`` at placement, positive at sign-off in both revisions.
+     - path group ``smooth_loop`` in every placement and sign-off timing report
+   * - 8
+     - Five SRAM strips and three 200 um channels take 1,556.7 um against a 1,550 um core.
+     - medium
+     - Channels are at most 197.8 um including halos.
+     - floorplan check in CI
+   * - 9
+     - About 700 SRAM input pins need about 1.0 ns of hold at the slow corner, which the cell and area budgets left out.
+     - medium
+     - SRAM input registers are placed in the central area, and about 1,000 hold cells are budgeted.
+     - hold at the slow and fast corners in sign-off timing, hold cell count in the run record
+   * - 10
+     - A fabric reset that spans a start of frame delays the acknowledge to mid-frame, so the settings change inside the frame.
+     - high
+     - The shadow loads only if the acknowledge arrives within 24 pixel cycles of the start of frame. A later acknowledge completes the handshake without a load.
+     - bench run ``lateack``
+   * - 11
+     - Software needs three writes to change the matrix. A start of frame between them makes a frame run on a matrix that was never programmed.
+     - high
+     - COMMIT register. The fabric side refreshes its copy at a request only when COMMIT is set, then clears it.
+     - bench runs ``lateack`` and ``regs``
+   * - 12
+     - A fabric reset asserted while the pixel side loads its shadow resets the transfer register under the load.
+     - high
+     - The transfer registers of both directions have no reset and change only in their copy cycle.
+     - settings crossing unit bench (reset asserted during the load), bench run ``hreset``
+   * - 13
+     - hreadyout held low in reset and after it stalls the whole AHB-Lite bus although this slave has no transfer.
+     - medium
+     - hreadyout is high in reset and when idle, and low only while a captured transfer to this slave waits for the synchronized reset.
+     - register file unit bench, bench run ``hreset``

@@ -1,0 +1,526 @@
+RCCB color reconstruction engine specification
+###############################################
+
+The engine turns the raw mosaic of one RCCB image sensor into full-resolution
+RGB for the tone mapping block of an automotive front-camera image processor.
+It takes two 14-bit linear pixels per pixel-clock cycle from the HDR merge
+block and delivers two RGB pixels of 12 bits per color per cycle, with a fixed
+latency of five line periods plus ``C`` cycles. Settings arrive over a 32-bit
+AHB-Lite register port on the fabric clock.
+
+The block is one flat level, ``rccb``, in IHP SG13G2. It holds about 32,000
+standard cells and ten RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs and runs at
+115 MHz at the slow corner (1.08 V, 125 C).
+
+Mosaic and notation
+===================
+
+The sensor pattern repeats in 2x2 quads. Red sits at (even row, even column),
+blue at (odd row, odd column) and clear at the two mixed sites. The input frame
+is ``I[y][x]`` with ``0 <= x < W`` and ``0 <= y < H``. The line width ``W`` is a
+multiple of 4 from 64 to 1,920 and comes from the LINE_WIDTH register. The
+frame height ``H`` is even and at least 8.
+
+Pixel 0 of a pair is the even column and pixel 1 the odd column, so pair ``k``
+carries columns ``2k`` and ``2k+1`` and a line has ``W/2`` pairs. Low-resolution
+sample ``(j, k)`` is quad ``j, k``, made of ``R = I[2j][2k]``,
+``C1 = I[2j][2k+1]``, ``C2 = I[2j+1][2k]`` and ``B = I[2j+1][2k+1]``. The
+low-resolution image has ``H/2`` rows and ``W/2`` columns.
+
+All arithmetic is on integers. ``>>`` on a signed value is an arithmetic shift,
+so it rounds toward minus infinity. ``clip(v, a, b)`` limits ``v`` to
+``[a, b]``. ``F`` is the weight precision, a design constant set to 8 (the range
+6 to 10 is allowed by the statement of work).
+
+Data flow
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Function
+     - Memory
+   * - Raw line buffers and window
+     - 5x5 window of raw rows around row ``t-2``
+     - LB0 to LB3
+   * - Clear interpolator
+     - clear at every red and blue site of row ``t-2``
+     -
+   * - Clear delay lines
+     - holds clear rows ``t-3`` to ``t-5``
+     - CD0 to CD2
+   * - Low-resolution differences
+     - red minus clear, blue minus clear and the guide of each quad
+     -
+   * - Chroma smoother
+     - 3x3 guide activity, weight division, recursion along the row
+     - CR2 (guide row), CR0 and CR1 (smoothed rows)
+   * - Upsampling and inverse matrix
+     - vertical blend, color matrix, horizontal blend
+     -
+   * - Recombination
+     - chroma scaled by the knee, added to clear, rounded and clipped
+     -
+
+Raw window
+----------
+
+Rows and columns outside the frame are mirrored by two, which keeps the color
+phase::
+
+    mirror(i, N) = -i           if i < 0
+                 = 2(N-1) - i   if i >= N
+                 = i            otherwise
+
+    P[dy][dx] = I[mirror(y+dy, H)][mirror(x+dx, W)],   -2 <= dy, dx <= 2
+
+Clear interpolation
+-------------------
+
+At a clear site the clear value is the pixel itself, ``Cf[y][x] = I[y][x]``. At
+a red or blue site the interpolator forms two estimates and their gradients::
+
+    Ch = P[0][-1] + P[0][1]
+    Cv = P[-1][0] + P[1][0]
+    gH = |P[0][-1] - P[0][1]| + (|2 P[0][0] - P[0][-2] - P[0][2]| >> 1)
+    gV = |P[-1][0] - P[1][0]| + (|2 P[0][0] - P[-2][0] - P[2][0]| >> 1)
+    gH' = max(gH - NI, 0)
+    gV' = max(gV - NI, 0)
+    d = gH' + gV'
+
+``NI`` is the interpolator's noise floor. The weight of the horizontal estimate
+is ``gV'/d``, formed from one reciprocal per cycle. The reciprocal is taken of
+the leading ``F+1`` bits of ``d``::
+
+    if d = 0:   wH = 2^(F-1)
+    else:
+        e = floor(log2(d))                       (0 <= e <= 15)
+        m = d >> (e-F)   if e >= F,   d << (F-e)   otherwise   (2^F <= m < 2^(F+1))
+        r = floor(2^(2F+1) / m)                  (2^F <= r <= 2^(F+1))
+        wH = min(2^F, (gV' * r) >> (e+1))
+
+    Cf[y][x] = (wH * Ch + (2^F - wH) * Cv + 2^F) >> (F+1)
+
+The result lies between the two estimates' means, so it needs no clipping.
+
+Low-resolution differences and guide
+------------------------------------
+
+For each quad::
+
+    xR[j][k] = 2R - (C1 + C2)            (signed, 16 bits)
+    xB[j][k] = 2B - (C1 + C2)
+    g[j][k]  = C1 + C2                   (15 bits, twice the mean clear)
+
+The local clear is the mean of the quad's own two clear pixels. A quad is
+complete once its second row arrives, so the chroma path needs no interpolated
+clear.
+
+Guide activity and weight
+-------------------------
+
+The smoother reads the guide in a 3x3 neighbourhood of low-resolution samples.
+Columns beyond an end are mirrored without repeat (column -1 is column 1 and
+column ``W/2`` is column ``W/2-2``). Rows follow the low-resolution edge rule:
+guide row -1 is guide row 1 and guide row ``H/2`` is guide row ``H/2-2``. The
+activity and the weight are::
+
+    V = sum over the 8 neighbours n of |g_n - g[j][k]|        (18 bits)
+    w[j][k] = 2^F                           if V + NS = 0
+            = floor(V * 2^F / (V + NS))     otherwise
+
+``NS`` is the smoother's noise floor. Activity well above the floor gives a
+weight near ``2^F``, so an edge passes, and a flat guide gives a weight near 0,
+so the chroma noise is averaged along the row. With ``NS = 0`` every weight is
+``2^F`` and the smoother passes its input unchanged.
+
+Smoothing recursion
+-------------------
+
+Each channel (``c`` is R or B) is smoothed along the row::
+
+    y[j][0] = xc[j][0]
+    y[j][k] = sat16(y[j][k-1] + ((w[j][k] * (xc[j][k] - y[j][k-1]) + 2^(F-1)) >> F)),  k >= 1
+
+``sat16`` saturates to the signed 16-bit range. The rounding is
+``floor(v + 1/2)``, formed by adding ``2^(F-1)`` and shifting right
+arithmetically, so a negative exact half rounds up. This is the original form,
+which the reference model and the loop's simulation model use.
+
+The RTL computes the same value as::
+
+    y[j][k] = ((2^F - w) * y[j][k-1] + w * xc[j][k] + 2^(F-1)) >> F
+
+Both ``w * xc`` and ``2^F - w`` are formed in the pipeline before the loop, so
+the loop holds one multiply-add in carry-save form, one carry-propagate adder
+and a shift. The two forms are equal, because
+``(2^F - w) y + w x = 2^F y + w (x - y)`` and ``2^F y`` passes through the
+floor unchanged. Saturation never acts: for ``x >= y`` and ``0 <= w <= 2^F``
+the step ``(w (x-y) + 2^(F-1)) >> F`` lies in ``[0, x-y]``, and for ``x < y`` it
+lies in ``[x-y, 0]``, so ``y[k]`` lies between ``y[k-1]`` and ``x[k]``, both in
+range. The unit bench asserts both facts. A weight of exactly ``2^F`` gives
+``y = x``, which is how every row starts (``w`` is forced to ``2^F`` at
+``k = 0``).
+
+The loop registers of both channels form the path group ``smooth_loop``.
+
+Vertical blend and smoothed-row edge rule
+-----------------------------------------
+
+Low-resolution sample ``j`` sits at row ``2j + 0.5``. Smoothed row -1 is row 0
+and smoothed row ``H/2`` is row ``H/2-1``. For output row ``y`` the near and
+far smoothed rows are::
+
+    y = 2j:      near = j,  far = j-1
+    y = 2j+1:    near = j,  far = j+1
+
+    v[k] = (3 * y[near][k] + y[far][k] + 2) >> 2          (each channel)
+
+Inverse matrix
+--------------
+
+Six signed 12-bit coefficients with 10 fractional bits (range -2 to just under
+2) turn the two blended differences into red, green and blue differences in
+clear units::
+
+    D_c[k] = clip((m_c0 * vR[k] + m_c1 * vB[k] + 2^10) >> 11, -16384, 16383),   c in {R, G, B}
+
+The shift also removes the factor 2 of the differences. With zero differences
+the output is ``R = G = B = clear``, so every matrix preserves white.
+
+Horizontal blend
+----------------
+
+Low-resolution column ``k`` sits at column ``2k + 0.5``. Columns beyond an end
+repeat the edge column (column -1 is column 0 and column ``W/2`` is column
+``W/2-1``)::
+
+    E_c[y][2k]   = (3 D_c[k] + D_c[k-1] + 2) >> 2
+    E_c[y][2k+1] = (3 D_c[k] + D_c[k+1] + 2) >> 2
+
+Recombination and knee
+----------------------
+
+Chroma is scaled linearly from full at the knee ``K`` to zero at full scale.
+The slope is computed once per frame, after the settings load::
+
+    S = floor(2^20 / (16383 - K))                  (K <= 16382)
+    s(C) = 256                                     if C <= K
+         = min(256, ((16383 - C) * S + 2^11) >> 12)   otherwise
+
+    val = Cf + ((E_c * s(Cf) + 128) >> 8)
+    out_c = clip((val + 2) >> 2, 0, 4095)
+
+A clear of 16,383 gives ``s = 0`` whatever the knee, so a full-scale clear always
+comes out as ``R = G = B = 4095``.
+
+Line schedule and latency
+=========================
+
+Every stage works at a fixed row offset from the input line ``t``, as the plan
+of the design fixes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - During input line t
+   * - Raw line buffers
+     - write row t, read rows t-1 to t-4
+   * - Clear interpolator
+     - clear of row t-2
+   * - Clear delay lines
+     - write clear row t-2, read clear row t-5
+   * - Low-resolution differences, odd t = 2j+3
+     - quads of rows (t-3, t-2) and (t-1, t)
+   * - Chroma smoother, odd t = 2j+3
+     - smoothed row j from guide rows j-1, j, j+1
+   * - Upsampling and recombination
+     - output row t-5
+
+Output row ``y`` leaves during input line ``y+5``, ``C`` cycles after the same
+pixels of row ``y+5`` would enter. ``C`` is 24, so the latency of every pixel is
+five line periods plus 24 cycles. Lines ``t = H`` to ``H+4`` are flush lines
+that the internal line timer makes at the measured line period after the last
+input line, so the last rows keep the same latency.
+
+Line 1 and line ``H+3`` make no smoothed row and write nothing to CR0, CR1 or
+CR2. At line 3 (``j = 0``) guide row -1 is taken from guide row 1, which is
+then on the input. At line ``H+1`` (``j = H/2-1``) guide row ``H/2`` is taken
+from guide row ``H/2-2``, which CR2 holds.
+
+An SRAM request made in cycle ``m`` is accessed in cycle ``m+1``, and its read
+data is held from cycle ``m+3``. Reads are accessed in even cycles and writes in
+odd ones. Within a line, the pipeline holds pair ``k`` (or low-resolution
+column ``k``) at these cycles, counted from the cycle in which the input register holds pair
+0 of the line (input lines) or from the timer's line start (flush lines).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Cycle
+   * - input register, row t
+     - k
+   * - column of raw rows t-3 to t
+     - k + 4
+   * - 5x5 window around row t-2
+     - k + 6
+   * - interpolated clear, row t-2
+     - k + 22
+   * - low-resolution differences and guides
+     - k + 5
+   * - smoothed sample y
+     - k + 22
+   * - write request of smoothed word a (columns 2a and 2a+1)
+     - 2a + 24
+   * - delayed clear, row t-5
+     - k + 17
+   * - color differences D of output row t-5
+     - k + 17
+   * - output register
+     - k + 23
+
+Memories
+========
+
+Each SRAM is accessed at most once per cycle, a read and a write on alternate
+cycles. Every write follows a read of the same address within the same line.
+Address ``a`` holds pixels ``4a`` to ``4a+3`` (two pairs), or low-resolution
+columns ``2a`` and ``2a+1``. A 1,920-pixel line fills 480 of the 512 words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Holds
+     - Word
+     - Access
+   * - LB0 to LB3
+     - raw row r in LB[r mod 4]
+     - pixel 4a+i in bits [14i+13:14i], bits [63:56] zero
+     - all four read, then LB[t mod 4] written with row t (input lines only)
+   * - CD0 to CD2
+     - clear row r in CD[r mod 3]
+     - as LB
+     - CD[(t-5) mod 3] read (row t-5), then the same SRAM written with row t-2 (lines 2 to H+1)
+   * - CR0, CR1
+     - smoothed row j in CR[j mod 2]
+     - column 2a+i: y_R in bits [32i+15:32i], y_B in [32i+31:32i+16]
+     - both read on every output line, CR[j mod 2] written with row j after its read on line 2j+3
+   * - CR2
+     - guide row j-1
+     - column 2a+i: g in bits [32i+14:32i], other bits zero
+     - read, then written with guide row j on line 2j+3
+
+The SRAM's A_DLY pin is tied to 1 and its BIST inputs are tied off. Every SRAM
+output is captured in a register next to its pins, and the address, enables and
+write data come from registers.
+
+Input protocol and blanking
+===========================
+
+A line is a run of ``W/2`` consecutive cycles with ``in_valid`` high, the first
+with ``in_sol`` and the last with ``in_eol``. The first line of a frame also
+carries ``in_sof`` on its first pair. The line period (start of line to start
+of line) is measured between the first two lines and must stay constant within
+the frame. A frame ends when no start of line arrives one line period after the
+last one. The timer then makes five flush lines at the same period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Minimum
+   * - horizontal blanking (line period less W/2)
+     - 32 cycles
+   * - vertical blanking (from the start of the last line to the next start of frame)
+     - 6 line periods
+   * - frame height
+     - 8 lines
+
+Marker errors
+-------------
+
+The engine checks every marker against its position. Each of these is a marker
+error: ``in_sol`` or ``in_eol`` or ``in_valid`` out of place within a frame, a
+line whose length is not ``W/2`` pairs, a start of line that is not exactly one
+line period after the previous one (other than the end of the frame), a line
+period below ``W/2 + 32`` and ``in_sof`` within an active frame. A start of
+frame while flush lines are running sets its own flag instead. On either error
+the engine abandons the frame: the line timer goes idle, ``out_valid`` is low
+from ``C`` cycles after the offending input cycle until row 0 of the next
+frame, and the input is ignored until the next ``in_sof``. Input before the
+first ``in_sof`` after reset is ignored without an error.
+
+Settings transfer
+=================
+
+Settings reach the pixel domain at each start of frame. The pixel side raises a
+request when it accepts ``in_sof``. The fabric side synchronizes the request
+and answers with an acknowledge. If the COMMIT flag is set when the request is
+seen, the fabric side first copies every setting into the transfer register in
+one hclk cycle and clears the flag. Otherwise it answers with the copy it
+already holds. The transfer register has no reset and changes only in that
+copy cycle, so its value stays stable while the pixel side reads it. The pixel
+side loads its shadow from the transfer register when the synchronized
+acknowledge arrives within 24 pixel cycles of the start of frame. A later
+acknowledge completes the handshake without a load, and the frame runs on the
+shadow it already had. The next start of frame requests again. The knee slope
+``S`` is computed from the shadow within 40 cycles of the load.
+
+Status crosses back the same way. The pixel side collects error events and the
+count of completed frames, copies them into its own transfer register (without
+reset) and toggles a request. The fabric side ORs the events into STATUS and
+takes the frame count when it sees the request, then acknowledges.
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. Each domain's synchronized reset is also
+synchronized into the other domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - pix_rst_n alone
+     - The pipeline, line timer and pixel handshake state are cleared and ``out_valid`` drops. Registers keep their values. The input is ignored until the next ``in_sof``, whose request reloads the shadow. The fabric side, seeing the pixel domain in reset, holds its handshake state and copies nothing.
+   * - hresetn alone
+     - Registers return to their defaults and COMMIT is set. The pixel domain keeps its shadow and runs on it. While the fabric side is in reset the pixel side holds its request and loads nothing. It next loads at a start of frame whose acknowledge arrives within the window.
+   * - both
+     - Everything returns to its reset state. The shadow holds the register defaults.
+
+The AHB-Lite address phase is captured by flops that ``hresetn`` releases
+directly. ``ahb_hreadyout`` is high in reset and when idle. It is low only while
+a captured, selected NONSEQ or SEQ transfer waits for the register file's
+synchronized reset to end, so a transfer in the first cycle after reset
+completes with wait states instead of being lost.
+
+Modes and test
+==============
+
+The modes are ``func`` and ``shift``. In shift mode ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` enables every
+clock gate through its test input and lets the reset pins reach the flops
+behind the reset synchronizers. All flops are scan flops, inserted in layout.
+There are nine chains, eight on ``pix_clk`` and one on ``hclk``, stitched by
+placement. No chain ends on a synchronizer's first stage.
+
+Clock gates sit behind the wrapper ``rccb_clock_gate``, synchronizers behind
+``rccb_sync`` and ``rccb_reset_sync``, SRAMs behind ``rccb_sram``. The smoother
+is clock-gated on even lines and between frames.
+
+Sizes and margins
+=================
+
+Throughput is one output pair per input pair. At 115 MHz two pixels per cycle
+give 230 Mpixel/s. A 1,920 x 1,536 frame at 60 frames/s needs at least
+``(1536 + 6)`` lines of ``960 + 32`` cycles, 1.53 million cycles of the
+1.917 million available per frame.
+
+The line period at 1,920 pixels is at least 992 cycles. Every pipeline ends
+within ``W/2 + 24`` cycles of its line start, inside the 32-cycle minimum
+blanking, so lines never overlap in any unit.
+
+The latency is ``5 P + 24`` cycles for a line period ``P``, within the limit of
+five line periods plus 64 cycles.
+
+The settings window is 24 pixel cycles. The handshake takes up to three hclk
+cycles to synchronize the request, one to copy and up to three pixel cycles to
+synchronize the acknowledge, about 115 ns or 14 pixel cycles at 50 MHz and
+115 MHz, so a running fabric always answers within the window. The first use of a setting is the end-of-line
+check at cycle ``W/2 - 1 >= 31``.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - pix_clk
+     - pix_clk
+     - 8.695 ns
+     - 40 ns
+     - 0.3 ns
+     - 0.05 ns
+   * - hclk
+     - hclk
+     - 20 ns
+     - 40 ns
+     - 0.6 ns
+     - 0.05 ns
+
+The two clocks are asynchronous. Every path between them goes through the
+settings or status transfer registers, whose enables follow from a
+synchronized toggle, or through a two-stage synchronizer. Both directions are
+bounded by a maximum delay of 8 ns, shorter than the 8.695 ns pixel period, so
+a copy is always stable for a full cycle before the synchronized acknowledge
+enables its load. Hold is not checked across the boundary.
+
+The timing budget at the slow corner, with 5% derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - SRAM read into its capture register
+     - 8.695 - 0.3 - 6.7 x 1.05 - setup leaves about 1.2 ns for skew and wire
+   * - pixel input to the input register
+     - 8.695 - 3.5 - 0.3 = 4.9 ns
+   * - output register to pixel output
+     - 8.695 - 3.9 - 0.3 = 4.5 ns
+   * - AHB-Lite input, output
+     - 20 - 9 - 0.6 = 10.4 ns, 20 - 10 - 0.6 = 9.4 ns
+   * - smoothing loop (path group smooth_loop) at placement
+     - at least 1.0 ns of slack
+   * - clock crossings
+     - 8 ns maximum delay
+
+Floorplan
+=========
+
+The core is about 2,480 x 1,550 um (1.6:1), with the die 30 um larger on each
+side. The ten SRAMs take 1.501 mm2. The standard cells take about 0.58 mm2 at
+54% starting utilization (cells, taps and macros over the core). The outline is
+derived again from the synthesized netlist and fixed at RTL freeze.
+
+Metal5 runs east-west and each SRAM blocks Metal1 to Metal4, so no signal
+crosses a strip from north to south. The SRAMs therefore stand in two columns
+of five at the west and east ends, each turned so that its pin edge faces a
+channel. Five strips of 191.34 um take 956.7 um of the 1,550 um core height,
+which leaves three channels of at most 197.8 um including halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - From the top
+   * - west
+     - LB0 (pins down), channel W1, LB1 (up), LB2 (down), channel W2, LB3 (up), CR2 (down), channel W3
+   * - east
+     - CD0 (down), channel E1, CD1 (up), CR0 (down), channel E2, CR1 (up), CD2 (down), channel E3
+
+The central area, about 900 um wide, holds the logic in data-flow order. The
+window, interpolator, low-resolution unit and smoother sit on its west side
+near W2, with the smoothing loop in a placement region. The upsampler, matrix
+and recombination sit on its east side near E2. The register file sits at the
+south centre near its pins.
+
+The pixel input, pix_clk and pix_rst_n are on the west edge at the height of
+W2, the pixel output on the east edge at the height of E2, and the register
+port, hclk, hresetn and the test ports on the south edge within the central
+span. Signals use Metal1 to Metal5. The power grid has Metal1 rails, Metal5
+straps across the core and over every SRAM (reaching its Metal4 VDD!,
+VDDARRAY! and VSS! pins) and TopMetal1 straps, which are the block's supply
+pins. TopMetal2 is left to the chip. Static IR drop is at most 3% on each rail.
