@@ -1,0 +1,47 @@
+export DESIGN_NAME = rccb
+export DESIGN_NICKNAME = rccb
+export PLATFORM = ihp-sg13g2
+
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export SRAM_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# netlist and constraints
+export VERILOG_FILES = $(PROJECT_DIR)/build/synth/rccb.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/rccb_flow.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_NAME).gds
+export CORNERS = slow fast
+export NUM_CORES ?= 4
+
+# floorplan
+# The first synthesis gave 500,462 um2 of cells beside 1,501,024 um2 of SRAM.
+# At 54 % starting utilization the core takes 3.706 mm2, which at 1.6:1 is
+# 403 rows of 3.78 um by 5069 sites of 0.48 um (2433.12 x 1523.34 um, 54.0 %).
+# The die adds 30.24 um on each side, which keeps the core on both grids.
+export CORE_AREA = 30.24 30.24 2463.36 1553.58
+export DIE_AREA = 0 0 2493.60 1583.82
+export REMOVE_ABC_BUFFERS = 1
+export TIE_SEPARATION = 5
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export MACRO_PLACE_HALO = 2 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# Placement runs on to 5 % overflow, so that few cells stand over the SRAMs
+# where legalization would have to move them far.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.05
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -1,0 +1,4 @@
+export CORE_AREA = 30.24 30.24 2463.36 1553.58
+export DIE_AREA = 0 0 2493.60 1583.82
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
