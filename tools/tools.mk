@@ -1,0 +1,32 @@
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+SYNTHESIS_EXE ?= gatesyn
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+EQUIVALENCE_EXE ?= eqcheck
+
+# synthesis: $(1) output folder, $(2) constraints, $(3) sources
+synthesize = NUM_CORES=$(NUM_CORES) $(SYNTHESIS_EXE) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
+
+# cell count by unit: $(1) output folder, $(2) constraints, $(3) sources
+count_units = SYNTH_BY_UNIT=1 NUM_CORES=$(NUM_CORES) $(SYNTHESIS_EXE) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) > $(1)/synth_units.log 2>&1
+
+# a layout script in batch, with its arguments in the environment: $(1) script
+run_layout_script = $(LAYOUT_EXE) -exit $(1)
+
+# Equivalence of the last netlist of the flow with the RTL, in folder $(1)
+# (a real path, as the checker refuses links), for netlist $(2), sources $(3)
+# and the stages of synthesis $(4). The scan outputs leave both designs and
+# scan_en is held at 0. The reference has an x from the RTL, hence
+# golden_x: dont_care in the job.
+define check_equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTHESIS_EXE) ref --top $(DESIGN_NAME) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lib $(PLATFORM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib --remove-port scan_out \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(3) > $(1)/reference.log 2>&1
+	sed -z 's/,\n    scan_out);/);/; s/\n output \[8:0\] scan_out;/\n wire [8:0] scan_out;/' $(2) > $(1)/in/netlist.v
+	! grep -q "output .*scan_out" $(1)/in/netlist.v
+	cp $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib $(1)/in/
+	cp -r $(4) $(1)/in/stages
+	cp $(TOOLS_DIR)/eqcheck.yaml $(1)/job.yaml
+	cd $(1) && $(EQUIVALENCE_EXE) --config job.yaml > run.log 2>&1; status=$$?; grep "Verdict" run.log; exit $$status
+endef
