@@ -21,7 +21,7 @@ PLACE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk scan_stitch.tcl expor
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place eqcheck floorplan-check floorplan-check-test FORCE
+.PHONY: synth floorplan place equivalence floorplan-check floorplan-check-test FORCE
 
 FORCE:
 
@@ -74,12 +74,12 @@ $(FLOW_WORK)/placed.def: $(FLOW_WORK)/place.sha256
 	@head -9 $(FLOW_WORK)/place_timing.rpt
 
 # the checker refuses paths through a link, and build may be one
-EQUIVALENCE_DIR = $(or $(realpath $(BUILD_DIR)),$(BUILD_DIR))/eqcheck
+EQUIVALENCE_DIR = $(or $(realpath $(BUILD_DIR)),$(BUILD_DIR))/equivalence
 
-eqcheck: $(EQUIVALENCE_DIR)/passed
+equivalence: $(EQUIVALENCE_DIR)/passed
 
 $(EQUIVALENCE_DIR)/inputs.sha256: $(FLOW_WORK)/placed.def FORCE
-	$(call update_checksums,$@,$(FLOW_WORK)/placed.v $(RTL_SOURCES) $(TOOLS_DIR)/eqcheck.yaml $(TOOLS_DIR)/tools.mk)
+	$(call update_checksums,$@,$(FLOW_WORK)/placed.v $(RTL_SOURCES) $(EQUIVALENCE_JOB) $(TOOLS_DIR)/tools.mk)
 
 $(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_DIR)/inputs.sha256
 	rm -f $@

@@ -1,0 +1,13 @@
+# picture of a placed or routed DEF: DEF and PNG paths come from the environment
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_lef $platform_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_def $::env(PICTURE_DEF)
+
+# supply straps hide the cells at this scale
+save_image -resolution 2.5 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)
+exit
