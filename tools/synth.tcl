@@ -33,6 +33,13 @@ if {$by_unit} {
 read_rtl -top rccb {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# The smoothing loop gets a tighter bound than its clock, so that synthesis
+# spends its spare time on the loop's speed and not on its area; the
+# placement target for the loop is 1.0 ns of slack.
+if {!$by_unit} {
+  set_max_delay 5.0 -to [get_cells {u_smoother?u_loop_r?y_q* u_smoother?u_loop_b?y_q*}]
+}
+
 if {$by_unit} {
   synthesize
   report_cell_usage > $output_dir/synth_units.txt

@@ -3,6 +3,7 @@ TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SYNTHESIS_EXE ?= gatesyn
 LAYOUT_EXE ?= /usr/local/bin/laypnr
 EQUIVALENCE_EXE ?= eqcheck
+EQUIVALENCE_JOB = $(TOOLS_DIR)/eqcheck.yaml
 
 # synthesis: $(1) output folder, $(2) constraints, $(3) sources
 synthesize = NUM_CORES=$(NUM_CORES) $(SYNTHESIS_EXE) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
@@ -30,3 +31,14 @@ define check_equivalence
 	cp $(TOOLS_DIR)/eqcheck.yaml $(1)/job.yaml
 	cd $(1) && $(EQUIVALENCE_EXE) --config job.yaml > run.log 2>&1; status=$$?; grep "Verdict" run.log; exit $$status
 endef
+
+# the programs this project drives, with their versions
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTHESIS_EXE) $(LAYOUT_EXE) $(EQUIVALENCE_EXE) poppy; do \
+	  command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; \
+	done
+	@$(SYNTHESIS_EXE) --version | head -1
+	@$(LAYOUT_EXE) -version | head -1
+	@$(EQUIVALENCE_EXE) --version | head -1
+	@poppy --version | head -1
