@@ -61,8 +61,10 @@
     "inc": [
       "tb"
     ],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tests/cases/model_check.hex"
+    ],
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

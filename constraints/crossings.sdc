@@ -1,4 +1,4 @@
-# settings and status cross between the clocks through toggle handshakes and
+# settings and status cross between the clocks through level handshakes and
 # held transfer registers, so every path between them is bounded to 8 ns and
 # has no hold check
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks hclk]

@@ -221,6 +221,11 @@ Settings take effect only at a start of frame and only as a set. Software
 writes every register it changes and then writes COMMIT. A write that arrives
 after the copy is held until the next start of frame with COMMIT set.
 
+The limits of LINE_WIDTH and KNEE act on the bits of the field alone, as
+written; bits outside the field are ignored first. A write of 0x1000 to
+LINE_WIDTH therefore has field bits [10:0] of zero and is stored as 64, and a
+write of 0x7FFF to KNEE has field value 16,383 and is stored as 16,382.
+
 Where requests meet
 ===================
 

@@ -29,8 +29,11 @@ low-resolution image has ``H/2`` rows and ``W/2`` columns.
 
 All arithmetic is on integers. ``>>`` on a signed value is an arithmetic shift,
 so it rounds toward minus infinity. ``clip(v, a, b)`` limits ``v`` to
-``[a, b]``. ``F`` is the weight precision, a design constant set to 8 (the range
-6 to 10 is allowed by the statement of work).
+``[a, b]``. ``F`` is the weight precision of both the interpolator and the
+smoother, a design constant set to 10. The statement of work allows 6 to 10
+and asks for the value whose netlist comes nearest the estimate of 32,000
+cells. Every value in the range stays below the estimate and the count rises
+with ``F``, so the largest, 10, comes nearest.
 
 Data flow
 =========
@@ -372,8 +375,11 @@ shadow it already had. The next start of frame requests again. The knee slope
 
 Status crosses back the same way. The pixel side collects error events and the
 count of completed frames, copies them into its own transfer register (without
-reset) and toggles a request. The fabric side ORs the events into STATUS and
-takes the frame count when it sees the request, then acknowledges.
+reset) and raises a request. The fabric side ORs the events into STATUS and
+takes the frame count when it sees the request, then acknowledges. Events and
+a new count that arise while the fabric side is in reset stay pending on the
+pixel side and cross as soon as that reset ends, so a frame that ends during a
+fabric reset is still counted.
 
 Resets
 ======
@@ -462,7 +468,7 @@ Clocking
 
 The two clocks are asynchronous. Every path between them goes through the
 settings or status transfer registers, whose enables follow from a
-synchronized toggle, or through a two-stage synchronizer. Both directions are
+synchronized handshake level, or through a two-stage synchronizer. Both directions are
 bounded by a maximum delay of 8 ns, shorter than the 8.695 ns pixel period, so
 a copy is always stable for a full cycle before the synchronized acknowledge
 enables its load. Hold is not checked across the boundary.
@@ -490,16 +496,17 @@ The timing budget at the slow corner, with 5% derates:
 Floorplan
 =========
 
-The core is about 2,480 x 1,550 um (1.6:1), with the die 30 um larger on each
-side. The ten SRAMs take 1.501 mm2. The standard cells take about 0.58 mm2 at
+The core is 2,433.12 x 1,523.34 um (1.6:1), with the die 30.24 um larger on
+each side. The ten SRAMs take 1.501 mm2. The standard cells take about 0.58 mm2 at
 54% starting utilization (cells, taps and macros over the core). The outline is
 derived again from the synthesized netlist and fixed at RTL freeze.
 
 Metal5 runs east-west and each SRAM blocks Metal1 to Metal4, so no signal
 crosses a strip from north to south. The SRAMs therefore stand in two columns
 of five at the west and east ends, each turned so that its pin edge faces a
-channel. Five strips of 191.34 um take 956.7 um of the 1,550 um core height,
-which leaves three channels of at most 197.8 um including halos.
+channel. Five strips of 191.34 um take 956.7 um of the 1,523.34 um core height,
+which leaves three channels of at most 197.8 um including halos (190.44,
+190.44 and 185.22 um on this core).
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ package rccb_pkg;
   localparam int PIX_W = 14;
   localparam int OUT_W = 12;
   localparam int FULL_SCALE = 16383;
-  localparam int WEIGHT_F = 8;
+  localparam int WEIGHT_F = 10;
 
   // line geometry
   localparam int MAX_WIDTH = 1920;

@@ -8,7 +8,7 @@ against each other. Run from this folder: python3 make_model_check.py
 
 import random
 
-F = 8
+F = 10
 
 
 def reflect(i, n):
