@@ -24,6 +24,10 @@ set channel [expr {($core_ury - $core_lly - 5 * $sram_height) / 3.0}]
 set strip_y {}
 foreach {strips channels} {1 0 2 1 3 1 4 2 5 2} {
   set y [expr {$core_ury - $strips * $sram_height - $channels * $channel}]
+  # a strip stacked on the one above may not rise into it after snapping
+  if {[llength $strip_y]} {
+    set y [expr {min($y, [lindex $strip_y end] - $sram_height)}]
+  }
   lappend strip_y [expr {$core_lly + floor(($y - $core_lly) / $row_height) * $row_height}]
 }
 

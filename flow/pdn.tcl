@@ -16,10 +16,15 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # VDD rails are an odd number of rows above the core edge, VSS rails an even
 # number, and a pitch of 18 rows with the pair 9 rows apart keeps that.
 # Otherwise a strap would cut the vias between the other net's rails and
-# TopMetal1.
-add_pdn_stripe -grid core -layer Metal5 -width 1.8 -pitch 68.04 -spacing 32.22 -offset 3.78
+# TopMetal1. At 1.36 um the straps stay under the width of 1.4 um from
+# which a via into them needs two cuts.
+add_pdn_stripe -grid core -layer Metal5 -width 1.36 -pitch 68.04 -spacing 32.66 -offset 3.78
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 5.0
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+
+# A strap meets its rail along the whole length of the core. In one via
+# array the Metal2 to Metal4 landings would close every vertical track
+# there, so the cuts stand apart, 4.8 um on each layer.
+add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 4.8 Metal3 4.8 Metal4 4.8}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

@@ -257,7 +257,8 @@ def main(argv):
         else:
             fail(f"pin {name} has no edge in the floorplan")
 
-    # supply grid: straps on its own layers, vias between them, and no shape on TopMetal2
+    # supply grid: straps on its own layers, vias and their patches between them,
+    # and no shape on TopMetal2
     grid_layers = set()
     for words in found["SPECIALNETS"]:
         for at, word in enumerate(words[:-2]):
@@ -267,6 +268,9 @@ def main(argv):
             if layer == "TopMetal2":
                 fail(f"supply net {words[1]} has a shape on TopMetal2")
                 break
+            # patches that join split via landings are not straps
+            if words[at + 3:at + 6] == ["+", "SHAPE", "DRCFILL"]:
+                continue
             if width.isdigit() and int(width) > 0:
                 grid_layers.add(layer)
     if grid_layers != set(GRID_LAYERS):
