@@ -5,7 +5,7 @@ SIGNOFF_CONFIG = signoff/rccb.toml
 include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/tests/unit/unit.mk
 
-.PHONY: all test ci bench early signoff
+.PHONY: all test ci bench early signoff picture
 
 all: place
 
@@ -19,3 +19,8 @@ bench:
 # constraints and taps on the placed design
 early: $(FLOW_WORK)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/placed.def --out $(BUILD_DIR)/signoff/early
+
+# picture of the placed layout; doc/images/placed.png is a copy of its output
+picture: $(FLOW_WORK)/placed.def
+	PICTURE_DEF=$(FLOW_WORK)/placed.def PICTURE_PNG=$(BUILD_DIR)/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(PROJECT_DIR)/scripts/layout_picture.tcl > $(BUILD_DIR)/picture.log 2>&1
