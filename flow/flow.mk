@@ -3,6 +3,8 @@ include $(PROJECT_DIR)/tools/tools.mk
 
 DESIGN_NAME = rccb
 NUM_CORES ?= 4
+# OpenROAD-flow-scripts, where the machine installs them
+export FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR = $(PROJECT_DIR)/build
 SYNTH_DIR = $(BUILD_DIR)/synth
 FLOW_WORK = $(BUILD_DIR)/flow
