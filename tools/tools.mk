@@ -14,6 +14,10 @@ count_units = SYNTH_BY_UNIT=1 NUM_CORES=$(NUM_CORES) $(SYNTHESIS_EXE) $(TOOLS_DI
 # a layout script in batch, with its arguments in the environment: $(1) script
 run_layout_script = $(LAYOUT_EXE) -exit $(1)
 
+# wire values for the stages after global placement, in place of the
+# platform's setRC.tcl
+LAYOUT_PARASITICS = $(TOOLS_DIR)/parasitics.tcl
+
 # Equivalence of the last netlist of the flow with the RTL, in folder $(1)
 # (a real path, as the checker refuses links), for netlist $(2), sources $(3)
 # and the stages of synthesis $(4). The scan outputs leave both designs and
@@ -32,13 +36,19 @@ define check_equivalence
 	cd $(1) && $(EQUIVALENCE_EXE) --config job.yaml > run.log 2>&1; status=$$?; grep "Verdict" run.log; exit $$status
 endef
 
+# four-state simulation of a gate-level netlist with the kit's cell models,
+# without delays: $(1) log, $(2) file list, $(3) top, $(4) plusargs file or
+# /dev/null. Exit status 1 on $$error.
+SIMULATION_EXE ?= poppy
+simulate_netlist = $(SIMULATION_EXE) sim -f $(2) --top $(3) -nospecify --threads 4 $$(cat $(4)) > $(1) 2>&1
+
 # the programs this project drives, with their versions
 .PHONY: check-tools
 check-tools:
-	@for tool in $(SYNTHESIS_EXE) $(LAYOUT_EXE) $(EQUIVALENCE_EXE) poppy; do \
+	@for tool in $(SYNTHESIS_EXE) $(LAYOUT_EXE) $(EQUIVALENCE_EXE) $(SIMULATION_EXE); do \
 	  command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; \
 	done
 	@$(SYNTHESIS_EXE) --version | head -1
 	@$(LAYOUT_EXE) -version | head -1
 	@$(EQUIVALENCE_EXE) --version | head -1
-	@poppy --version | head -1
+	@$(SIMULATION_EXE) --version | head -1
