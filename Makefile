@@ -4,13 +4,14 @@ SIGNOFF_CONFIG = signoff/rccb.toml
 
 include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/tests/unit/unit.mk
+include $(PROJECT_DIR)/tests/gates/gates.mk
 
-.PHONY: all test ci bench early signoff picture
+.PHONY: all test ci bench early signoff picture gates-placed
 
 all: place
 
 # the test command of the README, and what continuous integration runs
-test ci: unit bench place equivalence early floorplan-check floorplan-check-test
+test ci: unit bench place equivalence early floorplan-check floorplan-check-test gates-placed
 
 # lock, design and the testbench on the RTL, with mutants
 bench:
@@ -24,3 +25,8 @@ early: $(FLOW_WORK)/placed.def
 picture: $(FLOW_WORK)/placed.def
 	PICTURE_DEF=$(FLOW_WORK)/placed.def PICTURE_PNG=$(BUILD_DIR)/placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(PROJECT_DIR)/scripts/layout_picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+
+# scan shift and the four-state reset run on the placed netlist, each also
+# seen to fail on a broken copy
+gates-placed: $(FLOW_WORK)/placed.def
+	$(MAKE) --no-print-directory scan-shift scan-shift-test reset-x reset-x-test GATES_NETLIST=$(FLOW_WORK)/placed.v

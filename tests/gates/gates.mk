@@ -1,0 +1,55 @@
+GATES_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+GATES_BUILD = $(BUILD_DIR)/gates
+PDK_ROOT ?= /opt/pdk
+GATE_MODELS = $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v $(PLATFORM_DIR)/verilog/$(SRAM_NAME).v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# the netlist under test: the placed one in the test command, the final one
+# at sign-off
+GATES_NETLIST ?= $(FLOW_WORK)/final.v
+
+.PHONY: scan-shift scan-shift-test reset-x reset-x-test
+
+# $(1) folder, $(2) bench, $(3) netlist
+define gate_file_list
+	mkdir -p $(1)
+	{ echo $(2); echo $(3); for model in $(GATE_MODELS); do echo "-v $$model"; done; } > $(1)/files.f
+endef
+
+# every chain traced in the netlist, then a stream shifted through each
+scan-shift: $(GATES_NETLIST)
+	rm -rf $(GATES_BUILD)/scan && mkdir -p $(GATES_BUILD)/scan
+	python3 $(PROJECT_DIR)/scripts/scan_chains.py $< $(GATES_BUILD)/scan/chains.args
+	$(call gate_file_list,$(GATES_BUILD)/scan,$(PROJECT_DIR)/tests/scan/rccb_scan_tb.sv,$<)
+	$(call simulate_netlist,$(GATES_BUILD)/scan/sim.log,$(GATES_BUILD)/scan/files.f,rccb_scan_tb,$(GATES_BUILD)/scan/chains.args) || { tail -20 $(GATES_BUILD)/scan/sim.log; exit 1; }
+	@grep -A1 "^chain 8:" $(GATES_BUILD)/scan/sim.log | tail -2
+	@test "$$(tail -1 $(GATES_BUILD)/scan/sim.log)" = "SCAN PASS" || { echo "scan shift: no SCAN PASS"; exit 1; }
+
+# a chain with one flop bypassed fails both the trace and the shift
+scan-shift-test: $(GATES_NETLIST)
+	rm -rf $(GATES_BUILD)/scan_bad && mkdir -p $(GATES_BUILD)/scan_bad
+	python3 $(PROJECT_DIR)/scripts/scan_chains.py $< $(GATES_BUILD)/scan_bad/chains.args
+	python3 $(PROJECT_DIR)/tests/scan/break_chain.py $< $(GATES_BUILD)/scan_bad/netlist.v
+	! python3 $(PROJECT_DIR)/scripts/scan_chains.py $(GATES_BUILD)/scan_bad/netlist.v $(GATES_BUILD)/scan_bad/broken.args > $(GATES_BUILD)/scan_bad/trace.log
+	grep -q "^FAIL chain 0" $(GATES_BUILD)/scan_bad/trace.log
+	$(call gate_file_list,$(GATES_BUILD)/scan_bad,$(PROJECT_DIR)/tests/scan/rccb_scan_tb.sv,$(GATES_BUILD)/scan_bad/netlist.v)
+	! $(call simulate_netlist,$(GATES_BUILD)/scan_bad/sim.log,$(GATES_BUILD)/scan_bad/files.f,rccb_scan_tb,$(GATES_BUILD)/scan_bad/chains.args)
+	grep -q "^SCAN FAIL" $(GATES_BUILD)/scan_bad/sim.log
+	@echo "scan checks fail on a bypassed flop, as they should"
+
+# control outputs known from reset on, in four states
+reset-x: $(GATES_NETLIST)
+	rm -rf $(GATES_BUILD)/reset_x && mkdir -p $(GATES_BUILD)/reset_x
+	$(call gate_file_list,$(GATES_BUILD)/reset_x,$(PROJECT_DIR)/tests/gates/rccb_reset_x_tb.sv,$<)
+	$(call simulate_netlist,$(GATES_BUILD)/reset_x/sim.log,$(GATES_BUILD)/reset_x/files.f,rccb_reset_x_tb,/dev/null) || { tail -20 $(GATES_BUILD)/reset_x/sim.log; exit 1; }
+	@test "$$(tail -1 $(GATES_BUILD)/reset_x/sim.log)" = "RESET X PASS" || { echo "reset four-state: no RESET X PASS"; exit 1; }
+	@echo "reset four-state: control outputs known"
+
+# the same bench fails where out_valid has lost its driver
+reset-x-test: $(GATES_NETLIST)
+	rm -rf $(GATES_BUILD)/reset_x_bad && mkdir -p $(GATES_BUILD)/reset_x_bad
+	python3 $(PROJECT_DIR)/tests/gates/cut_output.py $< $(GATES_BUILD)/reset_x_bad/netlist.v
+	$(call gate_file_list,$(GATES_BUILD)/reset_x_bad,$(PROJECT_DIR)/tests/gates/rccb_reset_x_tb.sv,$(GATES_BUILD)/reset_x_bad/netlist.v)
+	! $(call simulate_netlist,$(GATES_BUILD)/reset_x_bad/sim.log,$(GATES_BUILD)/reset_x_bad/files.f,rccb_reset_x_tb,/dev/null)
+	grep -q "^RESET X FAIL" $(GATES_BUILD)/reset_x_bad/sim.log
+	@echo "reset four-state bench fails on an undriven out_valid, as it should"
