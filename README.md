@@ -74,10 +74,16 @@ checkout small, but a plain folder serves):
   the floorplan and scan targets (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers), and `make floorplan-check-test`,
   which shows that check failing on a bad DEF and settings
-  (`tests/cases/floorplan_bad.*`).
+  (`tests/cases/floorplan_bad.*`);
+- `make gates-placed`: on the placed netlist, the scan chains traced and a
+  stream shifted through all nine (`make scan-shift`), and a four-state run
+  from an unknown start in which the control outputs must be known from
+  reset on (`make reset-x`); each is also run on a broken copy (a bypassed
+  scan flop, an undriven `out_valid`) and must fail there.
 
 `.ci/run` checks and installs what these use and calls `make test`. A run
-from an empty `build/` takes about ten minutes on 15 cores.
+from an empty `build/` took 8 minutes on 15 cores (before the netlist runs
+were added, which take half a minute more).
 
 ## Tools the project needs
 
@@ -109,8 +115,8 @@ from an empty `build/` takes about ten minutes on 15 cores.
 
 - Clock tree, timing repair at both corners, routing, antenna repair, fill
   and GDS; `make signoff` with every check in both modes; the scan shift and
-  four-state netlist simulations; coverage and IR drop; RTL freeze and the
-  locked outline. Scripts for the stages after global placement are being
+  four-state runs on the final netlist (they run on the placed one); coverage
+  and IR drop; RTL freeze and the locked outline. Scripts for the stages after global placement are being
   brought up and are not yet part of `make`.
 - Hold at the SRAM inputs (-0.685 ns slow at placement) waits for delay
   cells after the clock tree.
