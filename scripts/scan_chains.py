@@ -3,11 +3,12 @@
 
 usage: scan_chains.py NETLIST PLUSARGS_OUT
 
-Each chain starts at scan_in[i], runs through buffers to the scan data pin
-(SCD) of a scan flop, from its Q through buffers to the next flop's SCD, and
-ends at scan_out[i]. The script writes one plusarg per chain
+Each chain starts at scan_in[i], runs through buffers and inverters to the
+scan data pin (SCD) of a scan flop, from its Q the same way to the next
+flop's SCD, and ends at scan_out[i]. The script writes one plusarg per chain
 (+chain_length_I=N) for the scan shift bench, prints the lengths and exits 1
-if a chain forks, loops, stops short or holds no flop.
+if a chain forks, loops, stops short, holds no flop or passes an odd number
+of inverters between two stops.
 """
 
 import re
@@ -15,6 +16,7 @@ import sys
 
 CHAINS = 9
 BUFFER_PREFIXES = ("sg13g2_buf_", "sg13g2_dlygate")
+INVERTER_PREFIX = "sg13g2_inv_"
 SCAN_FLOP_PREFIX = "sg13g2_sdf"
 
 
@@ -58,24 +60,27 @@ def norm(name):
 
 
 def next_stops(net, cells, loads, outputs, aliases):
-    """Scan flops (by SCD) and scan outputs reached from net through buffers."""
+    """Scan flops (by SCD) and scan outputs reached from net through buffers
+    and inverters, each with the parity of the inverters passed."""
     stops = []
-    todo = [net]
+    todo = [(net, 0)]
     seen = set()
     while todo:
-        current = todo.pop()
+        current, parity = todo.pop()
         if current in seen:
             continue
         seen.add(current)
         if current.startswith("scan_out["):
-            stops.append(("port", current))
-        todo.extend(aliases.get(current, []))
+            stops.append(("port", current, parity))
+        todo.extend((alias, parity) for alias in aliases.get(current, []))
         for inst, pin in loads.get(current, []):
             cell = cells[inst]
             if cell.startswith(BUFFER_PREFIXES) and pin == "A":
-                todo.append(outputs[(inst, "X")])
+                todo.append((outputs[(inst, "X")], parity))
+            elif cell.startswith(INVERTER_PREFIX) and pin == "A":
+                todo.append((outputs[(inst, "Y")], parity ^ 1))
             elif cell.startswith(SCAN_FLOP_PREFIX) and pin == "SCD":
-                stops.append(("flop", inst))
+                stops.append(("flop", inst, parity))
     return stops
 
 
@@ -97,7 +102,9 @@ def main():
                 failures.append(f"chain {chain}: after {length} flops the path reaches {len(stops)} scan "
                                 f"data pins or outputs: {stops[:4]}")
                 break
-            kind, name = stops[0]
+            kind, name, parity = stops[0]
+            if parity:
+                failures.append(f"chain {chain}: an odd number of inverters before {name}")
             if kind == "port":
                 if name != f"scan_out[{chain}]":
                     failures.append(f"chain {chain} ends at {name}")

@@ -22,7 +22,7 @@ def main():
     flops = []
     while len(flops) < 10:
         stops = scan_chains.next_stops(net, cells, loads, outputs, aliases)
-        kind, name = stops[0]
+        kind, name, _ = stops[0]
         assert kind == "flop", stops
         flops.append(name)
         net = outputs[(name, "Q")]
