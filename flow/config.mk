@@ -45,3 +45,34 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # where legalization would have to move them far.
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.05
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# detailed placement and repair
+export HOLD_SLACK_MARGIN = 0.1
+export PRE_RESIZE_TCL = $(FLOW_DIR)/sram_outputs.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# clock tree
+# The cells' fanout limit of 8 holds on clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_detach.tcl
+# Port budgets follow the built tree, so timing repair waits for the
+# constraints to be read again after it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export REPAIR_SDC_FILE = $(PROJECT_DIR)/constraints/rccb_flow.sdc
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+# The repair after the clock tree leaves global routing with about 1.2 ns of
+# setup slack and hold met at both corners, so no repair runs there. What
+# the routed wires change is repaired by the ECO after detailed routing,
+# against their extraction.
+export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed routing and fill
+# Decap cells break the Metal1 spacing rule next to some cells, so the rows
+# are closed with plain fill.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -9,6 +9,7 @@ BUILD_DIR = $(PROJECT_DIR)/build
 SYNTH_DIR = $(BUILD_DIR)/synth
 FLOW_WORK = $(BUILD_DIR)/flow
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN_NAME)/base
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN_NAME)/base
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_MODEL = $(PLATFORM_DIR)/verilog/$(SRAM_NAME).v
@@ -24,6 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PRO
   WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place equivalence floorplan-check floorplan-check-test FORCE
+.PHONY: detail_place cts global_route route eco final
 
 FORCE:
 
@@ -95,3 +97,97 @@ floorplan-check: $(FLOW_WORK)/placed.def
 
 floorplan-check-test:
 	bash $(PROJECT_DIR)/tests/unit/check_floorplan_bad.sh
+
+# Layout after global placement. Each stage keeps its database under
+# RESULTS and a DEF, and a timing report, in FLOW_WORK. Routing takes 8
+# threads, the other stages NUM_CORES.
+ROUTE_CORES = 8
+LAYOUT_ORFS = $(ORFS) LAYER_PARASITICS_FILE=$(LAYOUT_PARASITICS)
+STAGE_REPORT = $(call run_layout_script,$(PROJECT_DIR)/flow/report_layout.tcl)
+DETAIL_PLACE_SCRIPTS = $(LAYOUT_PARASITICS) $(addprefix $(PROJECT_DIR)/flow/,config.mk sram_outputs.tcl place_repair.tcl export.tcl report_layout.tcl)
+CTS_SCRIPTS = $(LAYOUT_PARASITICS) $(addprefix $(PROJECT_DIR)/flow/,cts_detach.tcl cts_repair.tcl) $(FLOW_SDC)
+GLOBAL_ROUTE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,fastroute.tcl)
+ROUTE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk)
+
+# $(1) stage database, $(2) DEF, $(3) SDC, $(4) parasitics, $(5) report
+define export_stage
+	STAGE_DB=$(1) STAGE_DEF=$(2) $(call run_layout_script,$(PROJECT_DIR)/flow/export.tcl) > $(basename $(2)).export.log
+	STAGE_DB=$(1) STAGE_SDC=$(3) STAGE_PARASITICS=$(4) STAGE_REPORT=$(5) SRAM_NAME=$(SRAM_NAME) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LAYER_PARASITICS_FILE=$(LAYOUT_PARASITICS) \
+	  $(STAGE_REPORT) > $(basename $(5)).log
+	@head -9 $(5)
+endef
+
+detail_place: $(FLOW_WORK)/detail_placed.def
+
+$(FLOW_WORK)/detail_place.sha256: $(FLOW_WORK)/placed.def FORCE
+	$(call update_checksums,$@,$(FLOW_WORK)/place.sha256 $(DETAIL_PLACE_SCRIPTS))
+
+$(FLOW_WORK)/detail_placed.def: $(FLOW_WORK)/detail_place.sha256
+	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.* $(RESULTS)/[456]_*
+	$(LAYOUT_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call export_stage,$(RESULTS)/3_place.odb,$@,$(RESULTS)/3_place.sdc,placement,$(FLOW_WORK)/detail_place_timing.rpt)
+
+cts: $(FLOW_WORK)/cts.def
+
+$(FLOW_WORK)/cts.sha256: $(FLOW_WORK)/detail_placed.def FORCE
+	$(call update_checksums,$@,$(FLOW_WORK)/detail_place.sha256 $(CTS_SCRIPTS))
+
+$(FLOW_WORK)/cts.def: $(FLOW_WORK)/cts.sha256
+	rm -f $(RESULTS)/[456]_*
+	$(LAYOUT_ORFS) do-4_1_cts do-4_cts
+	$(call export_stage,$(RESULTS)/4_cts.odb,$@,$(RESULTS)/4_cts.sdc,placement,$(FLOW_WORK)/cts_timing.rpt)
+
+global_route: $(FLOW_WORK)/global_routed.def
+
+$(FLOW_WORK)/global_route.sha256: $(FLOW_WORK)/cts.def FORCE
+	$(call update_checksums,$@,$(FLOW_WORK)/cts.sha256 $(GLOBAL_ROUTE_SCRIPTS))
+
+# overflow against the adjusted capacity, from the last incremental route
+$(FLOW_WORK)/global_routed.def: $(FLOW_WORK)/global_route.sha256
+	rm -f $(RESULTS)/[56]_* $(RESULTS)/route.guide
+	$(LAYOUT_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_1_grt
+	$(call export_stage,$(RESULTS)/5_1_grt.odb,$@,$(RESULTS)/5_1_grt.sdc,global_routing,$(FLOW_WORK)/global_route_timing.rpt)
+	@grep -h "GRT-9010\|GRT-0116" $(FLOW_LOGS)/5_1_grt.log | tail -1 || echo "global route: no overflow reported"
+
+route: $(FLOW_WORK)/routed.def
+
+$(FLOW_WORK)/route.sha256: $(FLOW_WORK)/global_routed.def FORCE
+	$(call update_checksums,$@,$(FLOW_WORK)/global_route.sha256 $(ROUTE_SCRIPTS))
+
+$(FLOW_WORK)/routed.def: $(FLOW_WORK)/route.sha256
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(LAYOUT_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call export_stage,$(RESULTS)/5_route.odb,$@,$(RESULTS)/5_route.sdc,extraction,$(FLOW_WORK)/route_timing.rpt)
+
+# timing ECO on the routed design, against extracted wires
+eco: $(FLOW_WORK)/eco.def
+
+ECO_SCRIPTS = $(LAYOUT_PARASITICS) $(PROJECT_DIR)/flow/eco_hold.tcl
+
+$(FLOW_WORK)/eco.sha256: $(FLOW_WORK)/routed.def FORCE
+	$(call update_checksums,$@,$(FLOW_WORK)/route.sha256 $(ECO_SCRIPTS))
+
+$(FLOW_WORK)/eco.def: $(FLOW_WORK)/eco.sha256
+	rm -f $(RESULTS)/5_4_* $(RESULTS)/6_*
+	STAGE_DB=$(RESULTS)/5_route.odb STAGE_SPEF=$(FLOW_WORK)/route_timing.spef ECO_DB=$(RESULTS)/5_4_eco.odb STAGE_SDC=$(RESULTS)/5_route.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_NAME=$(SRAM_NAME) LAYER_PARASITICS_FILE=$(LAYOUT_PARASITICS) \
+	  HOLD_SLACK_MARGIN=0.05 FILL_CELLS="$(ECO_FILL_CELLS)" REPORTS_DIR=$(FLOW_WORK) \
+	  $(call run_layout_script,$(PROJECT_DIR)/flow/eco_hold.tcl) > $(FLOW_WORK)/eco.log 2>&1 || { tail -20 $(FLOW_WORK)/eco.log; exit 1; }
+	@grep -E "^(before|nets routed)" $(FLOW_WORK)/eco.log
+	$(call export_stage,$(RESULTS)/5_4_eco.odb,$@,$(RESULTS)/5_route.sdc,extraction,$(FLOW_WORK)/eco_timing.rpt)
+
+ECO_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# the ECO's database takes the place of the density fill step, which this
+# design does not use, and the flow writes the final views and the GDS
+final: $(FLOW_WORK)/final.def
+
+$(FLOW_WORK)/final.def: $(FLOW_WORK)/eco.def
+	rm -f $(RESULTS)/6_*
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	$(LAYOUT_ORFS) NUM_CORES=$(ROUTE_CORES) do-6_final.sdc do-6_report do-gds
+	cp $(RESULTS)/6_final.def $@
+	cp $(RESULTS)/6_final.v $(FLOW_WORK)/final.v
+	cp $(RESULTS)/6_final.gds $(FLOW_WORK)/final.gds
