@@ -30,3 +30,16 @@ picture: $(FLOW_WORK)/placed.def
 # seen to fail on a broken copy
 gates-placed: $(FLOW_WORK)/placed.def
 	$(MAKE) --no-print-directory scan-shift scan-shift-test reset-x reset-x-test GATES_NETLIST=$(FLOW_WORK)/placed.v
+
+# the whole sign-off on the routed design, with the project's own checks:
+# scan shift and the four-state reset run on the final netlist, and the
+# layout targets that the command does not judge
+SIGNOFF_OUT = $(BUILD_DIR)/signoff/full
+
+signoff: $(FLOW_WORK)/final.def
+	$(MAKE) --no-print-directory scan-shift reset-x GATES_NETLIST=$(FLOW_WORK)/final.v
+	mkdir -p $(BUILD_DIR)/signoff
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(BUILD_DIR)/signoff/full.log 2>&1; \
+	  status=$$?; grep -v "^        note" $(BUILD_DIR)/signoff/full.log | tail -60; exit $$status
+	python3 $(PROJECT_DIR)/scripts/layout_targets.py $(FLOW_LOGS)/2_1_floorplan.log \
+	  $(SIGNOFF_OUT)/report.json $(BUILD_DIR)/signoff/layout_targets.txt

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/rccb.v"
-def = "build/flow/placed.def"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
