@@ -11,7 +11,7 @@ include $(PROJECT_DIR)/tests/gates/gates.mk
 all: place
 
 # the test command of the README, and what continuous integration runs
-test ci: unit bench place equivalence early floorplan-check floorplan-check-test gates-placed
+test ci: unit bench place equivalence early floorplan-check floorplan-check-test gates-placed layout-targets-test
 
 # lock, design and the testbench on the RTL, with mutants
 bench:

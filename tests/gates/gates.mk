@@ -53,3 +53,15 @@ reset-x-test: $(GATES_NETLIST)
 	! $(call simulate_netlist,$(GATES_BUILD)/reset_x_bad/sim.log,$(GATES_BUILD)/reset_x_bad/files.f,rccb_reset_x_tb,/dev/null)
 	grep -q "^RESET X FAIL" $(GATES_BUILD)/reset_x_bad/sim.log
 	@echo "reset four-state bench fails on an undriven out_valid, as it should"
+
+# the layout target script fails on a starting utilization of 61 %, an
+# outline of 1.26:1 and a report without clock figures
+.PHONY: layout-targets-test
+layout-targets-test:
+	mkdir -p $(GATES_BUILD)
+	! python3 $(PROJECT_DIR)/scripts/layout_targets.py $(PROJECT_DIR)/tests/cases/layout_targets_bad.log \
+	  $(PROJECT_DIR)/tests/cases/layout_targets_bad.json $(GATES_BUILD)/layout_targets_bad.txt > $(GATES_BUILD)/layout_targets_bad.log
+	grep -q "FAIL starting utilization" $(GATES_BUILD)/layout_targets_bad.log
+	grep -q "FAIL outline ratio" $(GATES_BUILD)/layout_targets_bad.log
+	grep -q "FAIL sign-off report has no clock" $(GATES_BUILD)/layout_targets_bad.log
+	@echo "layout target script fails on a bad outline and report, as it should"
