@@ -6,16 +6,16 @@ include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/tests/unit/unit.mk
 include $(PROJECT_DIR)/tests/gates/gates.mk
 
-.PHONY: all test ci bench early signoff picture gates-placed
+.PHONY: all test ci bench early signoff picture picture-final gates-placed
 
 all: place
 
 # the test command of the README, and what continuous integration runs
 test ci: unit bench place equivalence early floorplan-check floorplan-check-test gates-placed layout-targets-test
 
-# lock, design and the testbench on the RTL, with mutants
+# lock, design and the testbench on the RTL, with mutants and coverage
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff/bench
 
 # constraints and taps on the placed design
 early: $(FLOW_WORK)/placed.def
@@ -42,4 +42,9 @@ signoff: $(FLOW_WORK)/final.def
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(BUILD_DIR)/signoff/full.log 2>&1; \
 	  status=$$?; grep -v "^        note" $(BUILD_DIR)/signoff/full.log | tail -60; exit $$status
 	python3 $(PROJECT_DIR)/scripts/layout_targets.py $(FLOW_LOGS)/2_1_floorplan.log \
-	  $(SIGNOFF_OUT)/report.json $(BUILD_DIR)/signoff/layout_targets.txt
+	  $(SIGNOFF_OUT) $(BUILD_DIR)/signoff/layout_targets.txt
+
+# picture of the routed layout; doc/images/routed.png is a copy of its output
+picture-final: $(FLOW_WORK)/final.def
+	PICTURE_DEF=$(FLOW_WORK)/final.def PICTURE_PNG=$(BUILD_DIR)/routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(PROJECT_DIR)/scripts/layout_picture.tcl > $(BUILD_DIR)/picture_final.log 2>&1

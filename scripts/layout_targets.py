@@ -1,21 +1,26 @@
 #!/usr/bin/env python3
 """Hold the layout to the floorplan targets that the sign-off command does not judge.
 
-usage: layout_targets.py FLOORPLAN_LOG REPORT_JSON OUT
+usage: layout_targets.py FLOORPLAN_LOG SIGNOFF_OUT OUT
 
 FLOORPLAN_LOG is the floorplan step's log (its effective utilization),
-REPORT_JSON the sign-off report of the routed design. The script writes each
-figure to OUT, one 'name value' per line, prints it with its target, and
-exits 1 when a figure is missing or off target:
+SIGNOFF_OUT the folder of a sign-off run on the routed design: its
+report.json and, for each mode and corner, timing/MODE/CORNER/sta.tsv, whose
+'sink' rows give each register's clock arrival. The script writes each
+figure to OUT, one 'name value' per line, prints it, and exits 1 when a
+figure is missing or off target:
 
 - starting utilization (cells, taps and macros over the core) 54 % +- 1;
 - final utilization, reported, with no bound;
 - outline ratio, die width over height, 1.6 +- 0.05;
-- clock insertion delay and skew at every corner of every mode, reported,
-  each of which must be present.
+- for each clock, mode and corner: insertion delay (mean and largest clock
+  arrival at the registers) and skew (largest less smallest arrival),
+  reported; every corner of every mode must have them.
 """
 
+import glob
 import json
+import os
 import re
 import sys
 
@@ -26,13 +31,16 @@ RATIO = (1.55, 1.65)
 def main():
     if len(sys.argv) != 4:
         sys.exit(__doc__)
-    log_path, report_path, out_path = sys.argv[1:]
+    log_path, signoff_out, out_path = sys.argv[1:]
+    report_path = os.path.join(signoff_out, "report.json")
     failures = []
     figures = {}
 
     found = re.findall(r"Effective utilization:\s+([0-9.]+)", open(log_path).read())
     if not found:
         failures.append(f"no effective utilization in {log_path}")
+    if not os.path.exists(report_path):
+        sys.exit(f"FAIL no sign-off report {report_path}")
     else:
         figures["start_utilization_pct"] = 100.0 * float(found[-1])
 
@@ -46,11 +54,23 @@ def main():
     if "die_width_um" in numbers and "die_height_um" in numbers:
         figures["outline_ratio"] = float(numbers["die_width_um"]) / float(numbers["die_height_um"])
 
-    clock_figures = {name: value for name, value in numbers.items()
-                     if re.match(r"clock_(latency|skew)_ns_\w+|clock_(latency|skew)_\w+_ns$", name)}
-    if not clock_figures:
-        failures.append("sign-off report has no clock latency or skew by mode and corner")
-    figures.update(clock_figures)
+    corners = sorted(glob.glob(os.path.join(signoff_out, "timing", "*", "*", "sta.tsv")))
+    if not corners:
+        failures.append("sign-off run has no timing by mode and corner")
+    for table in corners:
+        mode, corner = table.split(os.sep)[-3:-1]
+        arrivals = {}
+        for line in open(table):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "sink":
+                arrivals.setdefault(fields[1], []).append(float(fields[3]))
+        if not arrivals:
+            failures.append(f"no clock arrivals at registers in {mode} {corner}")
+        for clock, values in sorted(arrivals.items()):
+            key = f"{clock}_{mode}_{corner}"
+            figures[f"clock_insertion_mean_{key}_ns"] = sum(values) / len(values)
+            figures[f"clock_insertion_max_{key}_ns"] = max(values)
+            figures[f"clock_skew_{key}_ns"] = max(values) - min(values)
 
     if "start_utilization_pct" in figures:
         value = figures["start_utilization_pct"]
@@ -63,8 +83,8 @@ def main():
 
     with open(out_path, "w") as out:
         for name, value in figures.items():
-            out.write(f"{name} {value}\n")
-            print(f"{name} {value}")
+            out.write(f"{name} {value:.4f}\n")
+            print(f"{name} {value:.4f}")
     for failure in failures:
         print("FAIL", failure)
     if failures:

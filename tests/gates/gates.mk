@@ -55,13 +55,14 @@ reset-x-test: $(GATES_NETLIST)
 	@echo "reset four-state bench fails on an undriven out_valid, as it should"
 
 # the layout target script fails on a starting utilization of 61 %, an
-# outline of 1.26:1 and a report without clock figures
+# outline of 1.26:1 and a run without timing by corner
 .PHONY: layout-targets-test
 layout-targets-test:
-	mkdir -p $(GATES_BUILD)
+	rm -rf $(GATES_BUILD)/layout_targets_bad && mkdir -p $(GATES_BUILD)/layout_targets_bad/timing
+	cp $(PROJECT_DIR)/tests/cases/layout_targets_bad.json $(GATES_BUILD)/layout_targets_bad/report.json
 	! python3 $(PROJECT_DIR)/scripts/layout_targets.py $(PROJECT_DIR)/tests/cases/layout_targets_bad.log \
-	  $(PROJECT_DIR)/tests/cases/layout_targets_bad.json $(GATES_BUILD)/layout_targets_bad.txt > $(GATES_BUILD)/layout_targets_bad.log
-	grep -q "FAIL starting utilization" $(GATES_BUILD)/layout_targets_bad.log
-	grep -q "FAIL outline ratio" $(GATES_BUILD)/layout_targets_bad.log
-	grep -q "FAIL sign-off report has no clock" $(GATES_BUILD)/layout_targets_bad.log
+	  $(GATES_BUILD)/layout_targets_bad $(GATES_BUILD)/layout_targets_bad/out.txt > $(GATES_BUILD)/layout_targets_bad/run.log
+	grep -q "FAIL starting utilization" $(GATES_BUILD)/layout_targets_bad/run.log
+	grep -q "FAIL outline ratio" $(GATES_BUILD)/layout_targets_bad/run.log
+	grep -q "FAIL sign-off run has no timing" $(GATES_BUILD)/layout_targets_bad/run.log
 	@echo "layout target script fails on a bad outline and report, as it should"
