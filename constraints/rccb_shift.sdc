@@ -8,6 +8,10 @@ source $constraints_dir/clocks.sdc
 set_case_analysis 1 [get_ports scan_en]
 # test_mode opens every clock gate and takes the resets past their synchronizers
 set_case_analysis 1 [get_ports test_mode]
+# the tester holds both resets inactive while it shifts, so the reset pins
+# that test_mode joins to the flops carry no transition in this mode
+set_case_analysis 1 [get_ports pix_rst_n]
+set_case_analysis 1 [get_ports hresetn]
 
 source $constraints_dir/boundary.sdc
 source $constraints_dir/shift_ports.sdc
