@@ -1,4 +1,4 @@
-# Timing ECO on the routed design: hold (and any setup) repaired against
+# Timing ECO on the routed design: capacitance, slew and hold repaired against
 # extracted wires at both corners, the new and changed cells legalized
 # without moving the others, and only the nets they touch routed again.
 # The extracted wires come from the routed stage's SPEF: extraction in this
@@ -45,6 +45,38 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+# SRAM read outputs: the Liberty limit is 64 fF, and sign-off's slow corner
+# takes 1.12 times the nominal wire capacitance of this SPEF. A read net
+# above 50 fF gets a buffer at the SRAM pin, which then drives the capture
+# register's long wire.
+set buffered 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set net_name [[$iterm getNet] getName]
+    with_output_to_variable text { report_net -scene slow -digits 5 $net_name }
+    if {![regexp {Total capacitance: *([0-9.]+)} $text -> total]} {
+      error "no capacitance for SRAM read net $net_name"
+    }
+    if {$total > 0.050} {
+      lassign [[$iterm getBBox] xMin yMin] pin_x pin_y
+      set dbu [$block getDbUnitsPerMicron]
+      # the pins face a channel; the buffer stands 4 um into it
+      set side [expr {[[$inst getBBox] yMin] == $pin_y ? -4.0 : 4.0}]
+      [$iterm getNet] setDoNotTouch 0
+      insert_buffer -net $net_name -buffer_cell sg13g2_buf_2 -buffer_name sram_read_buffer \
+        -net_name sram_read_net -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + $side}]]
+      incr buffered
+    }
+  }
+}
+puts "SRAM read nets buffered: $buffered"
+
+# Routed loads above a driver's capacitance limit (repair buffers on long
+# nets), then hold. The margins cover the slow corner's 1.12 times the
+# nominal wire capacitance.
+repair_design -cap_margin 25 -slew_margin 25 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 
 # new and resized cells are legalized; every cell already in place stays

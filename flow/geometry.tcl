@@ -21,12 +21,15 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set channel [expr {($core_ury - $core_lly - 5 * $sram_height) / 3.0}]
 
 # lower edge of each strip from the top, snapped down to the row grid
+set sram_well_gap 1.8
 set strip_y {}
 foreach {strips channels} {1 0 2 1 3 1 4 2 5 2} {
   set y [expr {$core_ury - $strips * $sram_height - $channels * $channel}]
-  # a strip stacked on the one above may not rise into it after snapping
+  # A strip stacked on the one above may not rise into it after snapping,
+  # and the n-wells of two SRAMs count as different nets to the rule deck,
+  # which wants 1.8 um of p-well between them (NW.b1): 1.44 um failed.
   if {[llength $strip_y]} {
-    set y [expr {min($y, [lindex $strip_y end] - $sram_height)}]
+    set y [expr {min($y, [lindex $strip_y end] - $sram_height - $sram_well_gap)}]
   }
   lappend strip_y [expr {$core_lly + floor(($y - $core_lly) / $row_height) * $row_height}]
 }
