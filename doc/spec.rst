@@ -496,17 +496,18 @@ The timing budget at the slow corner, with 5% derates:
 Floorplan
 =========
 
-The core is 2,433.12 x 1,523.34 um (1.6:1), with the die 30.24 um larger on
-each side. The ten SRAMs take 1.501 mm2. The standard cells take about 0.58 mm2 at
-54% starting utilization (cells, taps and macros over the core). The outline is
-derived again from the synthesized netlist and fixed at RTL freeze.
+The core is 2,451.36 x 1,530.90 um (1.6:1), with the die 30.24 um larger on
+each side: 2,511.84 x 1,591.38 um, 3.997 mm2. The ten SRAMs take 1.501 mm2 and
+the standard cells of the frozen netlist 0.526 mm2, which gives 54% starting
+utilization (cells, taps and macros over the core). The outline was derived
+from the netlist at RTL freeze and is fixed from then on.
 
 Metal5 runs east-west and each SRAM blocks Metal1 to Metal4, so no signal
 crosses a strip from north to south. The SRAMs therefore stand in two columns
 of five at the west and east ends, each turned so that its pin edge faces a
-channel. Five strips of 191.34 um take 956.7 um of the 1,523.34 um core height,
+channel. Five strips of 191.34 um take 956.7 um of the 1,530.90 um core height,
 which leaves three channels of at most 197.8 um including halos (190.44,
-190.44 and 185.22 um on this core).
+190.44 and 189.00 um on this core).
 
 .. list-table::
    :header-rows: 1

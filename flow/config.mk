@@ -19,12 +19,13 @@ export CORNERS = slow fast
 export NUM_CORES ?= 4
 
 # floorplan
-# The first synthesis gave 500,462 um2 of cells beside 1,501,024 um2 of SRAM.
-# At 54 % starting utilization the core takes 3.706 mm2, which at 1.6:1 is
-# 403 rows of 3.78 um by 5069 sites of 0.48 um (2433.12 x 1523.34 um, 54.0 %).
-# The die adds 30.24 um on each side, which keeps the core on both grids.
-export CORE_AREA = 30.24 30.24 2463.36 1553.58
-export DIE_AREA = 0 0 2493.60 1583.82
+# The frozen netlist has 2,026,633 um2 of cells and SRAMs (1,501,024 um2 of
+# them SRAM). At 54 % starting utilization the core takes 3.753 mm2, which at
+# 1.6:1 is 405 rows of 3.78 um by 5107 sites of 0.48 um (2451.36 x 1530.90 um,
+# 54.0 %). The die adds 30.24 um on each side, which keeps the core on both
+# grids: 2511.84 x 1591.38 um, 3.997 mm2.
+export CORE_AREA = 30.24 30.24 2481.60 1561.14
+export DIE_AREA = 0 0 2511.84 1591.38
 export REMOVE_ABC_BUFFERS = 1
 export TIE_SEPARATION = 5
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
