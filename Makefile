@@ -35,11 +35,13 @@ gates-placed: $(FLOW_WORK)/placed.def
 # scan shift and the four-state reset run on the final netlist, and the
 # layout targets that the command does not judge
 SIGNOFF_OUT = $(BUILD_DIR)/signoff/full
+# --record renews runs/signoff.csv from this run
+SIGNOFF_FLAGS ?=
 
 signoff: $(FLOW_WORK)/final.def
 	$(MAKE) --no-print-directory scan-shift reset-x GATES_NETLIST=$(FLOW_WORK)/final.v
 	mkdir -p $(BUILD_DIR)/signoff
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(BUILD_DIR)/signoff/full.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(BUILD_DIR)/signoff/full.log 2>&1; \
 	  status=$$?; grep -v "^        note" $(BUILD_DIR)/signoff/full.log | tail -60; exit $$status
 	python3 $(PROJECT_DIR)/scripts/layout_targets.py $(FLOW_LOGS)/2_1_floorplan.log \
 	  $(SIGNOFF_OUT) $(BUILD_DIR)/signoff/layout_targets.txt
