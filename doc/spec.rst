@@ -507,7 +507,7 @@ crosses a strip from north to south. The SRAMs therefore stand in two columns
 of five at the west and east ends, each turned so that its pin edge faces a
 channel. Five strips of 191.34 um take 956.7 um of the 1,530.90 um core height,
 which leaves three channels of at most 197.8 um including halos (190.44,
-190.44 and 189.00 um on this core).
+186.66 and 185.22 um on this core; stacked SRAMs stand 5.22 um apart).
 
 .. list-table::
    :header-rows: 1
