@@ -74,8 +74,11 @@ foreach inst [$block getInsts] {
 puts "SRAM read nets buffered: $buffered"
 
 # Routed loads above a driver's capacitance limit (repair buffers on long
-# nets), then hold. The margins cover the slow corner's 1.12 times the
-# nominal wire capacitance.
+# nets), then hold. The cells' Liberty gives most outputs' limit only as its
+# default_max_capacitance of 0.3 pF, which the repair does not apply by
+# itself, so the design gets it as a constraint here. The margins cover the
+# slow corner's 1.12 times the nominal wire capacitance.
+set_max_capacitance 0.3 [current_design]
 repair_design -cap_margin 25 -slew_margin 25 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 
