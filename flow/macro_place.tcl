@@ -34,8 +34,11 @@ foreach {x column} $columns {
 
 # Each SRAM read word goes straight into a capture register, and the read
 # path leaves little time for wire, so those registers are fenced into a
-# strip of four rows along the SRAM's pin edge.
-set strip_depth [expr {4 * $row_height}]
+# strip along the SRAM's pin edge. The registers that drive the SRAM's
+# address, data and enables join them: placed near their sources, some stood
+# a column of SRAMs away, and their wires of 1,000 um over the SRAMs broke
+# the cells' capacitance limit where no buffer can stand. Six rows hold both.
+set strip_depth [expr {6 * $row_height}]
 set gap 2.0
 dict for {name inst} $srams {
   set box [$inst getBBox]
@@ -61,6 +64,16 @@ dict for {name inst} $srams {
     }
     lappend capture {*}$loads
   }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set flop [$driver getInst]
+    if {[[$flop getMaster] isSequential] && ![[$flop getMaster] isBlock] && $flop ni $capture} {
+      lappend capture $flop
+    }
+  }
+  puts "[$inst getName]: [llength $capture] registers in its strip"
   set region [odb::dbRegion_create $block capture_$name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round($llx * $dbu)}] [expr {round($bottom * $dbu)}] \
