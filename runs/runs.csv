@@ -4,3 +4,9 @@ place_1b,uncommitted,global placement,-0.188,-1.593,-0.683,0.1022,,2153069
 place_1c,uncommitted,global placement,0.442,0.000,-0.682,0.1019,,2153415
 place_1,uncommitted,global placement,0.292,0.000,-0.682,0.0555,,2152838
 place_2,af4ee72,global placement,0.299,0.000,-0.685,0.0558,,2180989
+place_3,88cdacd,global placement,0.626,0.000,-0.685,0.0559,,2180800
+full_1,89c2a43,sign-off,1.109,0.000,0.082,0.0558,1040,2213508
+full_2,8b9ed40,sign-off stopped in DRC,1.146,0.000,0.096,0.0559,,
+full_3,5d944c6,sign-off,1.226,0.000,0.086,0.0559,0,2217091
+place_4,3bfc1af,global placement,0.415,0.000,-0.717,0.0519,,2179762
+full_4,3bfc1af,sign-off,0.674,0.000,0.067,0.0519,0,2216242

@@ -9,10 +9,24 @@ register port on `hclk`. The block is one flat level in IHP SG13G2 at
 115 MHz (8.695 ns at the slow corner), with about 32,000 standard cells and
 ten RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs for 1,920-pixel lines.
 
-![Placed layout: five SRAMs in each column at the west and east ends, the logic in the central area, the smoothing loop's region left of centre, pins in channels W2 and E2 and at the south edge](doc/images/placed.png)
+![Routed layout: five SRAMs in each column at the west and east ends, the logic in the central area, pins in channels W2 and E2 and at the south edge](doc/images/routed.png)
 
-The picture is the global placement of run `place_2` (commit `af4ee72`),
-drawn by `make picture` without the supply nets.
+The picture is the routed layout of run `full_4` (commit `3bfc1af`),
+drawn by `make picture-final` without the supply nets;
+[doc/images/placed.png](doc/images/placed.png) is its global placement
+(`make picture`).
+
+## Status
+
+- **RTL freeze** is declared at commit `9add1c1` (the last change to `rtl/`).
+  From here on an RTL change needs a reason from a report, a review or a
+  failing test, written in its commit.
+- **Outline** at freeze: 54 % starting utilization (cells, taps and macros
+  over the core) of the frozen netlist at 1.6:1 gives a core of
+  2,451.36 x 1,530.90 um and a die of **2,511.84 x 1,591.38 um, 3.997 mm2**
+  (`flow/config.mk`); the floorplan reports 54.0 %.
+- **Sign-off**: `make signoff` on commit `3bfc1af` (run `full_4`) gave
+  **SIGNOFF PASS** (28 checks passed; lock read N/A only because that run stood outside the checkout's folder, and passes in `make test`). Its excerpt is in [runs/full_4.rst](runs/full_4.rst).
 
 ## Documents
 
@@ -22,35 +36,44 @@ drawn by `make picture` without the supply nets.
   requests meet.
 - [Design review](doc/design_review.rst): the failing cases found in review,
   their fixes and the tests that cover them.
-- [Runs](runs/): the table of runs and a record of each run that decided
-  something.
+- [Runs](runs/): the table of runs (`runs/runs.csv`), a record of each run
+  that decided something, and `runs/signoff.csv`, the sign-off figures that
+  the command's record check compares.
 - [Tools](tools/README.rst): the synthesis, layout, simulation and
   equivalence tools, their versions and which step each runs.
 
 ## Targets and results
 
-Figures come from commit `af4ee72`: the placement from run `place_2`
-([record](runs/place_2.rst)) and the testbench and mutants from the sign-off
-run `make bench` (`signoff run signoff/rccb.toml --only
-lock,design,bench,mutants`, report in `build/signoff/bench`).
+Figures of the full pass come from the sign-off run `full_4` on commit
+`3bfc1af` (`make signoff`, report in `build/signoff/full`); the
+placement figures from run `place_4`, the global placement of the same build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| weight precision `F`, nearest 32,000 cells | 6 to 10 | 10 | `place_2` |
-| standard cells (flat netlist) | at most 64,000 | 32,094 | `place_2` synthesis |
-| SRAM area | at least 1,500,000 um2 | 1,501,024 um2 (ten) | `place_2` synthesis |
-| output pixels per cycle | 2.0 | 2.0000 | bench run `test=workload` |
-| latency beyond five line periods | at most 64 cycles, all pixels equal | 24 (min 24, max 24) | bench run `test=workload` |
-| testbench runs | all pass | 15 of 15 items | `make bench` |
-| mutants caught | 26 of 30, 14 of 20 in control | passed (7 survivors, listed below) | `make bench` |
-| setup slack at placement, slow corner | at least -0.43 ns | +0.30 ns, TNS 0 | `place_2` |
-| smooth_loop slack at placement | at least 1.0 ns | +2.12 ns | `place_2` |
-| hold at placement | repaired after the clock tree | -0.685 ns slow, -0.284 ns fast (SRAM inputs) | `place_2` |
-| starting utilization | 54 % | 54.7 % (58.8 % after placement) | `place_2` |
-| placement overflow | 0.05 | 0.0558 | `place_2` |
-| scan chains | about 8 on pix_clk, 1 on hclk | 8 x 657 or 658, 1 x 291 | `place_2` |
+| weight precision `F`, nearest 32,000 cells | 6 to 10 | 10 (32,094 cells after synthesis) | `place_2` |
+| standard cells | at most 64,000 | 31,291 (32,084 after synthesis) | `full_4` |
+| SRAM area | at least 1,500,000 um2 | 1,501,024 um2 (ten) | `full_4` |
+| output pixels per cycle | 2.0 | 2.0 | `full_4` bench `test=workload` |
+| latency beyond five line periods | at most 64 cycles, spread 0 | 24, spread 0 | `full_4` bench `test=workload` |
+| testbench on RTL and netlists | all runs pass | 15 of 15; gatesim 22 of 22 | `full_4` |
+| mutants caught | 26 of 30, 14 of 20 in control | 93.3 % all, 90.0 % control | `full_4` |
+| line and branch coverage | at least 90 % | 100 % lines, 99.6 % branches | `full_4` |
+| setup, function mode, slow corner | met | +0.674 ns | `full_4` |
+| hold, every mode and corner | met | +0.067 ns worst (fast corner) | `full_4` |
+| smooth_loop slack at placement | at least 1.0 ns | +2.25 ns | `place_4` |
+| placed setup, slow corner | at least -0.43 ns | +0.415 ns (TNS 0) | `place_4` |
+| clock skew, pix_clk, slow / typical / fast | reported | 0.298 / 0.166 / 0.099 ns | `full_4` |
+| clock insertion delay, pix_clk, slow / typical / fast (mean) | reported | 2.550 / 1.591 / 1.065 ns | `full_4` |
+| clock skew, hclk, slow / typical / fast | reported | 0.015 / 0.015 / 0.016 ns | `full_4` |
+| starting utilization | 54 % | 54.0 % | `full_4` floorplan |
+| final utilization | reported | 59.1 % | `full_4` |
+| outline ratio (die) | 1.6:1 | 1.578:1 (core 1.601:1) | `full_4` |
+| power, workload | reported | 66.1 mW | `full_4` |
+| static IR drop, fed at the TopMetal1 pins | at most 3 % | 0.04 % (0.50 mV) | `full_4` |
+| router violations, DRC, LVS clean (10 of 10) | none | 0, 0 markers, LVS clean (10 of 10) | `full_4` |
+| scan chains, shift of the final netlist | every flop, intact | 5,549 flops on 8 pix_clk and 1 hclk chains, SCAN PASS | `full_4` |
+| control outputs after reset, four states | known | RESET X PASS | `full_4` |
 | placed netlist against RTL | equivalent | equivalent | `make equivalence` |
-| constraints on the placed DEF | lock, sdc, constrained, exceptions pass | all four pass (SIGNOFF PARTIAL, as an early run) | `make early` |
 
 ## Test command
 
@@ -62,7 +85,7 @@ checkout small, but a plain folder serves):
 - `make unit`: ten unit benches in Verilator, among them the smoothing loop
   against its original form (negative exact halves, `w = 0`, `w = 2^F`,
   extremes);
-- `make bench`: `signoff run` on lock, design, bench and mutants;
+- `make bench`: `signoff run` on lock, design, bench, mutants and coverage;
 - `make place`: synthesis, floorplan, scan swap, macro placement, supply
   grid, global placement and scan stitching, with a timing report in
   `build/flow/place_timing.rpt`; the flow stops on an unconstrained endpoint,
@@ -79,11 +102,22 @@ checkout small, but a plain folder serves):
   stream shifted through all nine (`make scan-shift`), and a four-state run
   from an unknown start in which the control outputs must be known from
   reset on (`make reset-x`); each is also run on a broken copy (a bypassed
-  scan flop, an undriven `out_valid`) and must fail there.
+  scan flop, an undriven `out_valid`) and must fail there;
+- `make layout-targets-test`: the layout target script seen to fail on a bad
+  outline and report.
 
 `.ci/run` checks and installs what these use and calls `make test`. A run
-from an empty `build/` took 8 minutes on 15 cores (before the netlist runs
-were added, which take half a minute more).
+from an empty `build/` took CI_TIME minutes on 15 cores (commit
+`3bfc1af`).
+
+`make signoff` builds from the same committed files through detailed
+placement, the clock tree, routing, the hold ECO and the GDS, runs the scan
+shift and the four-state reset run on the final netlist, the whole
+`signoff run signoff/rccb.toml` (both modes, slow, typical and fast
+corners), and `scripts/layout_targets.py` for the targets that the command
+does not judge (starting and final utilization, outline ratio, clock skew
+and insertion delay at every corner). It took about an hour, most of it the
+DRC deck. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 
 ## Tools the project needs
 
@@ -93,34 +127,33 @@ were added, which take half a minute more).
 - The synthesis, layout, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), with OpenROAD-flow-scripts in
   `$FLOW_HOME` and the IHP SG13G2 kit.
-- Verilator (unit benches), Python 3 (floorplan check, model check file),
-  OpenROAD (layout picture).
+- Verilator (unit benches), Python 3 (floorplan check, scan trace, layout
+  targets, model check file), OpenROAD (layout pictures).
 
 ## Closed
 
 - Specification, interface and design review table; every review case
   names its test.
 - RTL of every unit at full size with `F = 10`; all ten SRAMs behind one
-  wrapper.
+  wrapper. RTL frozen.
 - Reference model (integer, smoothing recursion in its original form) and a
   second implementation in `tests/cases/make_model_check.py` that generates
   `tests/cases/model_check.hex`, which the testbench's `model` run compares.
 - Testbench: eleven runs, all passing, each with a watchdog; unit benches.
 - Constraints for modes `func` and `shift`, flow through global placement,
-  equivalence, early sign-off and floorplan check in `make test`.
-- Placed timing within the target at the slow corner and smooth_loop slack
-  above 1.0 ns.
+  equivalence, early sign-off, floorplan check, scan and four-state runs on
+  the placed netlist in `make test`.
+- The full pass: clock tree, repair at both corners, routing, hold ECO on
+  the routed database, GDS, and `make signoff` with every check.
 
 ## Open
 
-- Clock tree, timing repair at both corners, routing, antenna repair, fill
-  and GDS; `make signoff` with every check in both modes; the scan shift and
-  four-state runs on the final netlist (they run on the placed one); coverage
-  and IR drop; RTL freeze and the locked outline. Scripts for the stages after global placement are being
-  brought up and are not yet part of `make`.
-- Hold at the SRAM inputs (-0.685 ns slow at placement) waits for delay
-  cells after the clock tree.
-- Mutant survivors of `make bench` (the bars pass with them):
+- Nothing fails in the sign-off run `full_4`; `signoff/pending` is
+  therefore absent. The outline above still has to enter the locked limits,
+  which this repository cannot change.
+- The release bars (`signoff run --release`) were not run.
+- The functional ECO that follows sign-off has not started.
+- Mutant survivors of the sign-off run (the bars pass with them):
   - `rccb_window.sv:58`, bit 10 of the line count stuck at 0: reached only by
     frames of 1,024 lines or more, and bench frames are at most 128 lines.
   - `rccb_clock_gate.sv:8`, the smoother's clock enable stuck at 1, and
@@ -132,10 +165,7 @@ were added, which take half a minute more).
     pending: the status transfer then repeats unchanged values, which changes
     only when STATUS is refreshed, and the bench checks values, not that
     timing.
-  - `rccb_settings_xfer.sv:243` (frame count bit 2), `rccb_settings_xfer.sv:241`
-    (a pending count dropped while the fabric side is in reset) and
-    `rccb_weight_div.sv:49` (top remainder bit of the fourth divider step)
-    now have tests in the `frames`, `hreset` and `knee` runs that fail on
-    each of them; they were survivors of the sign-off run before those tests.
 - Cell counts by unit lie over the plan's budgets in the back end (matrix
   4,899, recombination 6,437); the total stays near the estimate.
+- The flow's own routed timing report reads extracted wires through SPEF
+  (see [tools/README.rst](tools/README.rst)); sign-off extracts for itself.
