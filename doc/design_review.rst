@@ -59,8 +59,8 @@ crossings and the register port, listed from row 10.
    * - 9
      - About 700 SRAM input pins need about 1.0 ns of hold at the slow corner, which the cell and area budgets left out.
      - medium
-     - SRAM input registers are placed in the central area, and about 1,000 hold cells are budgeted.
-     - hold at the slow and fast corners in sign-off timing, hold cell count in the run record
+     - SRAM input registers stand with the read capture registers in a fenced strip at each SRAM's pin edge, and the routed design's hold ECO adds delay cells against the extracted wires.
+     - hold at the slow and fast corners in sign-off timing, hold cell count in the run record (full pass ``full_4``: worst hold +0.067 ns, 181 hold buffers in the ECO)
    * - 10
      - A fabric reset that spans a start of frame delays the acknowledge to mid-frame, so the settings change inside the frame.
      - high
