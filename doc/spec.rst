@@ -523,7 +523,10 @@ The central area, about 900 um wide, holds the logic in data-flow order. The
 window, interpolator, low-resolution unit and smoother sit on its west side
 near W2, with the smoothing loop in a placement region. The upsampler, matrix
 and recombination sit on its east side near E2. The register file sits at the
-south centre near its pins.
+south centre near its pins. Each SRAM's read capture registers and the
+registers that drive its address, data and enables stand in a fenced strip
+of six rows along its pin edge, so that no wire into or out of an SRAM has
+to cross another SRAM.
 
 The pixel input, pix_clk and pix_rst_n are on the west edge at the height of
 W2, the pixel output on the east edge at the height of E2, and the register
