@@ -379,7 +379,9 @@ reset) and raises a request. The fabric side ORs the events into STATUS and
 takes the frame count when it sees the request, then acknowledges. Events and
 a new count that arise while the fabric side is in reset stay pending on the
 pixel side and cross as soon as that reset ends, so a frame that ends during a
-fabric reset is still counted.
+fabric reset is still counted. A status transfer runs only when an event or
+a new count is pending, so after a fabric reset alone STATUS reads zero,
+frame count included, until the next frame ends or the next error.
 
 Resets
 ======
