@@ -107,8 +107,8 @@ checkout small, but a plain folder serves):
   outline and report.
 
 `.ci/run` checks and installs what these use and calls `make test`. A run
-from an empty `build/` took CI_TIME minutes on 15 cores (commit
-`3bfc1af`).
+from an empty `build/` in a fresh clone took 9.5 minutes on 15 cores (commit
+`72a6163`).
 
 `make signoff` builds from the same committed files through detailed
 placement, the clock tree, routing, the hold ECO and the GDS, runs the scan
@@ -153,7 +153,12 @@ DRC deck. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
   which this repository cannot change.
 - The release bars (`signoff run --release`) were not run.
 - The functional ECO that follows sign-off has not started.
-- Mutant survivors of the sign-off run (the bars pass with them):
+- Mutant survivors (the bars pass with them). `full_4` left four; the
+  status request raised with nothing pending
+  (`rccb_settings_xfer.sv:229`) then got a test (STATUS after an idle
+  fabric reset), and `make bench` on commit `91b8f11` leaves three, with
+  93.3 % of all mutants and 95.0 % of control mutants caught and 100 % of
+  lines and branches covered:
   - `rccb_window.sv:58`, bit 10 of the line count stuck at 0: reached only by
     frames of 1,024 lines or more, and bench frames are at most 128 lines.
   - `rccb_clock_gate.sv:8`, the smoother's clock enable stuck at 1, and
@@ -161,10 +166,6 @@ DRC deck. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
     which cycles the smoother's registers load. No bench run shows an output
     difference; whether any input does is not proved (the sign-off tool's
     proof did not finish).
-  - `rccb_settings_xfer.sv:229`, the status request raised with nothing
-    pending: the status transfer then repeats unchanged values, which changes
-    only when STATUS is refreshed, and the bench checks values, not that
-    timing.
 - Cell counts by unit lie over the plan's budgets in the back end (matrix
   4,899, recombination 6,437); the total stays near the estimate.
 - The flow's own routed timing report reads extracted wires through SPEF
