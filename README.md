@@ -70,7 +70,7 @@ placement figures from run `place_4`, the global placement of the same build.
 | outline ratio (die) | 1.6:1 | 1.578:1 (core 1.601:1) | `full_4` |
 | power, workload | reported | 66.1 mW | `full_4` |
 | static IR drop, fed at the TopMetal1 pins | at most 3 % | 0.04 % (0.50 mV) | `full_4` |
-| router violations, DRC, LVS clean (10 of 10) | none | 0, 0 markers, LVS clean (10 of 10) | `full_4` |
+| router violations, DRC, LVS | none | 0, 0 markers, LVS clean (10 of 10) | `full_4` |
 | scan chains, shift of the final netlist | every flop, intact | 5,549 flops on 8 pix_clk and 1 hclk chains, SCAN PASS | `full_4` |
 | control outputs after reset, four states | known | RESET X PASS | `full_4` |
 | placed netlist against RTL | equivalent | equivalent | `make equivalence` |
