@@ -42,7 +42,7 @@ signoff: $(FLOW_WORK)/final.def
 	$(MAKE) --no-print-directory scan-shift reset-x GATES_NETLIST=$(FLOW_WORK)/final.v
 	mkdir -p $(BUILD_DIR)/signoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(BUILD_DIR)/signoff/full.log 2>&1; \
-	  status=$$?; grep -v "^        note" $(BUILD_DIR)/signoff/full.log | tail -60; exit $$status
+	  status=$$?; cat $(BUILD_DIR)/signoff/full.log; exit $$status
 	python3 $(PROJECT_DIR)/scripts/layout_targets.py $(FLOW_LOGS)/2_1_floorplan.log \
 	  $(SIGNOFF_OUT) $(BUILD_DIR)/signoff/layout_targets.txt
 
