@@ -207,9 +207,9 @@ returns the written value. Unmapped offsets read zero and ignore writes.
    * - 0x1C
      - EDGE
      - [5:0], [8]
-     - RO
+     - RW (``rccb_eco``), RO (``rccb``)
      - 0
-     - reserved for the edge stop (threshold and enable). Reads zero and ignores writes in this revision.
+     - edge stop threshold T [5:0], in steps of 512 guide levels, and enable [8]. Other bits read zero. In the base revision ``rccb`` the register reads zero and ignores writes.
    * - 0x20
      - COMMIT
      - [0]

@@ -168,6 +168,40 @@ range. The unit bench asserts both facts. A weight of exactly ``2^F`` gives
 
 The loop registers of both channels form the path group ``smooth_loop``.
 
+Edge stop
+---------
+
+The edge stop belongs to the revision ``rccb_eco`` and is absent from the base
+revision ``rccb``. It keeps chroma from bleeding along a row across a sharp
+guide edge, such as the side of a lane marking. When it is enabled and the
+guide steps from one low-resolution sample to the next by more than the
+threshold, the recursion restarts from the new sample::
+
+    e[j][k] = EN and |g[j][k] - g[j][k-1]| > 512 * T,     k >= 1
+    w'[j][k] = 2^F if e[j][k], else w[j][k]
+
+``T`` is the 6-bit threshold and ``EN`` the enable of the EDGE register. The
+guide has 15 bits (0 to 32,766), so a threshold step of 512 guide levels, or
+256 levels of the clear mean, spreads the 64 thresholds over the whole guide
+range. ``T = 0`` restarts at every step that is not zero, and ``T = 63`` only
+at a step above 32,256. A step equal to ``512 * T`` does not restart.
+
+The adjacent sample is the previous one along the same row, ``g[j][k-1]``. Column
+0 already takes ``w = 2^F``, so the rule has no effect there and needs no
+mirrored column. The step uses the guide of row ``j`` alone, so the
+low-resolution edge rows (``j = 0`` and ``j = H/2-1``) follow the same rule as
+every other row. The forced weight ``2^F`` gives ``y[j][k] = xc[j][k]``
+exactly, and the recursion continues from that value at ``k+1``. The weight is
+forced ahead of the loop, so the one-cycle loop is the same in both revisions.
+
+EDGE resets to zero, which disables the stop. It is a setting like the others:
+it is copied into the transfer register when COMMIT is set at a start of frame
+and reaches the pixel shadow with the rest of the set, so a frame runs either
+with or without the stop throughout. The pixel shadow of EDGE resets to zero with
+the pixel reset. A fabric reset alone clears the register but leaves the
+shadow until the next load. With the enable clear, the output equals the base
+revision's bit for bit.
+
 Vertical blend and smoothed-row edge rule
 -----------------------------------------
 
