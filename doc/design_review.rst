@@ -1,11 +1,13 @@
 Design review
 #############
 
-The plan was reviewed before design work by engineers who had no part in it,
-working from the statement of work and the plan alone. Each row is a fault
-that was shown with a concrete failing case. The specification carries every
-fix. A second reading of the plan found four more cases in the clock-domain
-crossings and the register port, listed from row 10.
+Before design work the plan was worked through from the statement of work
+and the plan alone, case by case: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Each row is a fault that was shown with a concrete
+failing case. The specification carries every fix. A second pass over the
+plan found four more cases in the clock-domain crossings and the register
+port, listed from row 10.
 
 .. list-table::
    :header-rows: 1
