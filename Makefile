@@ -5,6 +5,7 @@ SIGNOFF_CONFIG = signoff/rccb.toml
 include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/tests/unit/unit.mk
 include $(PROJECT_DIR)/tests/gates/gates.mk
+include $(PROJECT_DIR)/flow/views.mk
 
 .PHONY: all test ci bench early signoff picture picture-final gates-placed
 
