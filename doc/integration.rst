@@ -1,0 +1,469 @@
+RCCB engine integration
+#######################
+
+The engine is delivered as one hard block, ``rccb``, in IHP SG13G2. Its
+outline is 2,511.84 x 1,591.38 um with the origin at the lower left corner.
+Signal pins lie on the west, south and east edges on Metal2 and Metal3, and
+the supplies are TopMetal1 straps across the core. The block uses Metal1 to
+TopMetal1 and leaves TopMetal2 to the chip.
+
+There are two revisions. The base revision ``rccb`` is the signed-off block.
+The revision ``rccb_eco`` adds the edge stop to the chroma smoother. Both
+have the ports of the *RCCB engine interface*, and in both the module, the
+abstract macro and the timing model cell are named ``rccb``. Each
+revision's views are written from its own final layout, so its own pin
+table, abstract and models are the ones to use.
+
+Views
+=====
+
+``make views`` writes the views of both revisions, ``make views-base`` those
+of ``rccb`` and ``make views-eco`` those of ``rccb_eco``. They are placed in
+``build/views/rccb/`` and ``build/views/rccb_eco/``, which are not kept under
+version control. The base views take about a minute and a half. The ECO
+views are made from ``build/eco/flow/`` (``final.def``, ``final.v``,
+``final.gds`` and ``results/ihp-sg13g2/rccb/eco/6_final.odb``), and the
+target fails while that layout is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in the revision's folder
+     - Source
+   * - layout
+     - ``REVISION.gds``
+     - copy of the final GDS, with the SRAMs' layout merged
+   * - abstract
+     - ``REVISION.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+   * - netlist
+     - ``REVISION.v``
+     - final netlist with scan chains, without fill cells
+   * - timing models
+     - ``lib/REVISION_CORNER.lib``
+     - ``write_timing_model`` at each corner, in a session of its own
+   * - parasitics
+     - ``spef/REVISION_CORNER.spef``
+     - extraction of the final layout
+   * - constraints
+     - ``sdc/REVISION_func.sdc``, ``sdc/REVISION_shift.sdc``
+     - the sign-off constraints of each mode, read on the final layout and
+       written out flat
+   * - pin order
+     - ``REVISION_pins.csv``
+     - signal pins from the final DEF (pin, direction, edge, layer, x and y
+       of the pin centre in um), counter-clockwise from the top of the west
+       edge
+   * - supply pins
+     - ``REVISION_supply.csv``
+     - every supply pin shape from the final DEF
+   * - scan chains
+     - ``REVISION_scan_chains.txt``
+     - chain lengths traced in the final netlist
+   * - read-back result
+     - ``clock_to_output.csv``
+     - clock-to-output of five outputs at each corner, timed through the
+       models
+
+Each timing model session reads only its corner's cell and SRAM Liberty,
+that corner's SPEF and the flat func mode constraints without their
+``set_driving_cell`` lines. A driving cell there would be counted into every
+arc of the model. The models carry no derate, so the chip's derates apply
+to their arcs as to any cell. Both revisions' libraries are named after the
+revision and the corner (``rccb_slow_1p08V_125C``, ``rccb_eco_fast_1p32V_m40C``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAM view
+     - Wire capacitance
+   * - ``slow_1p08V_125C``
+     - slow, 1.08 V, 125 C
+     - slow, 1.08 V, 125 C
+     - 1.12 times nominal
+   * - ``typ_1p20V_25C``
+     - typical, 1.20 V, 25 C
+     - typical, 1.20 V, 25 C
+     - nominal
+   * - ``fast_1p32V_m40C``
+     - fast, 1.32 V, -40 C
+     - fast, 1.32 V, -55 C
+     - 0.88 times nominal
+
+Checks
+------
+
+The target fails if any view is missing or empty. The three models are read
+back in a fresh session, where each must hold the cell ``rccb`` with the
+same signal pins as the abstract and the arcs of the pixel and register
+ports. The models are then instantiated in a wrapper and timed with the
+clocks propagated, from the block's clock pin to five outputs at no outside
+load. Each output's late clock-to-output must fall from the slow to the
+typical to the fast corner, which shows that each corner's model carries its
+own delays. ``make views-test`` shows these checks failing on an empty
+abstract, on a fast model that is a copy of the slow one and on a model cut
+short, and the pin table and SPEF scripts failing on bad inputs.
+
+The base revision gave these times (late and early, in ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - out_valid
+     - pix_clk
+     - 3.229, 3.212
+     - 1.970, 1.962
+     - 1.284, 1.280
+   * - out_r0[0]
+     - pix_clk
+     - 3.676, 3.592
+     - 2.222, 2.164
+     - 1.419, 1.391
+   * - out_b1[11]
+     - pix_clk
+     - 3.142, 3.126
+     - 1.917, 1.908
+     - 1.248, 1.243
+   * - ahb_hrdata[0]
+     - hclk
+     - 3.475, 1.331
+     - 2.071, 0.833
+     - 1.324, 0.559
+   * - ahb_hreadyout
+     - hclk
+     - 2.949, 1.352
+     - 1.828, 0.849
+     - 1.182, 0.566
+
+The times include the block's clock tree, which the models carry inside
+their arcs, so the models are timed with propagated clocks. With an ideal
+clock the timer takes the tree delay off again, 2.7 ns of pix_clk at the
+slow corner.
+
+Physical integration
+====================
+
+Signal pins
+-----------
+
+Every signal pin is a 0.2 um wide shape reaching 0.72 um into the block from
+the die edge. The pin table gives each one's place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Pitch (um)
+   * - west
+     - Metal3
+     - pix_clk, pix_rst_n, in_valid, in_sof, in_sol, in_eol, in_pix0, in_pix1 (34)
+     - y 627.48 to 766.08
+     - 4.20
+   * - south
+     - Metal2
+     - scan_in, scan_en, test_mode, scan_out, hclk, hresetn and the AHB-Lite port (104)
+     - x 946.56 to 1,564.80
+     - 6.0, as 5.76 and 6.24 on the track grid
+   * - east
+     - Metal3
+     - out_valid, out_sof, out_sol, out_eol and the six color outputs (76)
+     - y 633.78 to 759.78
+     - 1.68
+
+The abstract closes Metal1 to TopMetal1 over the whole outline, pins aside,
+so the chip may route across the block on TopMetal2 only. Each signal pin
+carries its antenna areas in the abstract.
+
+Supplies
+--------
+
+The block's supply pins are its TopMetal1 straps, 4.0 um wide and running
+north to south over the height of the core, from about y = 29.6 to
+1,561.4 um. VDD has 49 straps centred at x = 35.24 + 50 n um and VSS 49
+straps at x = 60.24 + 50 n um, for n = 0 to 48, so the nets alternate every
+25 um. Below them, Metal5 straps
+and Metal1 rails feed the cells, and Metal5 straps over each SRAM reach its
+VDD!, VDDARRAY! and VSS! pins.
+
+TopMetal2 is left to the chip. The chip's grid crosses the block on
+TopMetal2 and joins the straps by TopVia2, with no TopMetal1 of its own over
+the block. In sign-off the static IR drop inside the block was 0.50 mV
+(0.04 %) with every TopMetal1 pin shape held at the supply, so a chip grid that reaches
+every strap keeps the block's share of the drop at that level.
+
+Clocks and resets
+=================
+
+The two clocks are asynchronous to each other. The block bounds every path
+between them inside (8 ns maximum delay, no hold check), and no port is
+timed against both, so the chip declares them asynchronous at the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Mean insertion delay, slow / typical / fast
+   * - pix_clk
+     - pix_clk
+     - 8.695 ns (115 MHz)
+     - 40 ns (25 MHz)
+     - 2.550 / 1.591 / 1.065 ns
+   * - hclk
+     - hclk
+     - 20 ns (50 MHz)
+     - 40 ns (25 MHz)
+     - 0.635 / 0.428 / 0.316 ns
+
+The insertion delays are the mean clock arrivals at the block's registers in
+the sign-off run of the base revision. The chip's clock tree allows for them
+where the block's ports meet chip registers.
+
+``pix_rst_n`` and ``hresetn`` are active low. Each is asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain, and each domain's synchronized reset is synchronized again into the
+other domain. ``pix_rst_n`` may therefore come from any source. The flops
+that capture the AHB-Lite address phase take ``hresetn`` without a
+synchronizer, so the chip releases ``hresetn`` in step with ``hclk``, as
+AHB-Lite asks. A reset of one domain alone has this effect
+(*RCCB color reconstruction engine specification*, Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - pix_rst_n alone
+     - The pipeline, line timer and pixel handshake are cleared and out_valid
+       drops. The registers keep their values. The input is ignored until the
+       next in_sof, whose settings request loads the shadow again.
+   * - hresetn alone
+     - The registers return to their defaults and COMMIT is set. The pixel
+       side keeps its shadow and runs on it, and loads again at the first
+       start of frame after the fabric side leaves reset.
+   * - both
+     - Everything returns to its reset state, and the shadow holds the
+       register defaults.
+
+After a fabric reset alone, STATUS reads zero until the next frame ends or
+the next error. An AHB-Lite transfer in the first cycle after hresetn rises
+completes with wait states on ahb_hreadyout rather than being lost.
+
+Port budgets
+============
+
+The budgets are set in the block's constraints of each mode and are
+repeated flat in the constraint views. Every delay counts from the mean
+arrival of its clock at the block's registers, which the flat constraints
+name as a reference register pin, and not from the clock port. The inputs
+are driven by ``sg13g2_buf_4`` and each output carries 20 fF in the
+constraints. The specification's section Clocking gives what each delay
+leaves for the paths inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max / min (ns)
+     - Output delay, max / min (ns)
+   * - in_valid, in_sof, in_sol, in_eol, in_pix0, in_pix1
+     - pix_clk
+     - 3.5 / 0.0
+     -
+   * - out_valid, out_sof, out_sol, out_eol, out_r0, out_g0, out_b0, out_r1, out_g1, out_b1
+     - pix_clk
+     -
+     - 3.9 / 0.0
+   * - ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hready, ahb_hwdata
+     - hclk
+     - 9.0 / 0.0
+     -
+   * - ahb_hrdata, ahb_hreadyout, ahb_hresp
+     - hclk
+     -
+     - 10.0 / 0.0
+   * - scan_in[0] to scan_in[7], scan_en, test_mode
+     - pix_clk
+     - 2.174 / 0.0
+     -
+   * - scan_out[0] to scan_out[7]
+     - pix_clk
+     -
+     - 2.174 / 0.0
+   * - scan_in[8]
+     - hclk
+     - 5.0 / 0.0
+     -
+   * - scan_out[8]
+     - hclk
+     -
+     - 5.0 / 0.0
+   * - pix_rst_n, hresetn
+     - pix_clk, hclk
+     - 0.0, then at most 8 ns to the block's flops, no hold check
+     -
+
+The scan ports take a quarter of their clock's period in either mode. In
+shift mode the pixel ports, scan_en, test_mode and chains 0 to 7 are timed
+against pix_clk, and the register port and chain 8 against hclk, all with
+10 ns, a quarter of the 40 ns period. ahb_hrdata[15] and ahb_hresp are
+constant and have no arcs in the models.
+
+The models give each input's capacitance with its wire inside the block.
+At the slow corner in_valid, in_sof, in_sol and in_eol present about 0.2 pF
+and test_mode 0.15 pF, while most other inputs present 0.01 to 0.04 pF.
+
+Latency and the statistics path
+===============================
+
+Pair ``k`` of output row ``y`` leaves exactly ``5 P + C`` pix_clk cycles after
+pair ``k`` of input row ``y`` entered, with ``C = 24``. ``P`` is the frame's
+line period from one start of line to the next, which the block measures
+between the first two lines and which must stay constant within a frame.
+A statistics path that taps the input stream therefore delays it by
+``5 P + 24`` cycles to meet the output pixel for pixel. ``out_sof`` marks
+pair 0 of row 0 and ``out_sol`` pair 0 of every row, so the same alignment
+can be taken from the markers. The last five rows come out during flush
+lines that the block makes at the same period, and their latency is the
+same. The edge stop forces the smoother's weight ahead of its loop without
+a stage of its own, so ``C`` is 24 in both revisions.
+
+After a marker error the frame is abandoned, and ``out_valid`` is low from
+``C`` cycles after the offending input cycle until row 0 of the next frame.
+
+Programming
+===========
+
+Settings take effect only at a start of frame and only as a whole set. The
+register map is in the interface's section Register port.
+
+1. After ``hresetn`` the registers hold their defaults and COMMIT reads 1,
+   so the first frame runs on the defaults.
+2. Software writes every register it changes: LINE_WIDTH (0x00),
+   CMATRIX0 to CMATRIX2 (0x08 to 0x10), NOISE (0x14), KNEE (0x18) and, in
+   ``rccb_eco``, EDGE (0x1C).
+3. Software writes 1 to COMMIT (0x20).
+4. At the next accepted ``in_sof`` the set is copied in one hclk cycle and
+   COMMIT returns to 0. The frame that this start of frame opens runs on
+   the new set throughout. The pixel side loads it only if the fabric
+   side answers within 24 pixel cycles, which a running hclk out of reset
+   always does.
+5. Software waits for COMMIT to read 0 before it writes the next set. A
+   write after the copy waits for the next start of frame with COMMIT set.
+
+STATUS (0x04) holds the marker error flag [0] and the start-of-frame during
+flush flag [1], both cleared by writing 1, and the count of completed
+frames [31:16].
+
+Edge stop
+---------
+
+In ``rccb_eco`` the EDGE register restarts the chroma smoother's recursion
+at a sharp guide edge (*RCCB color reconstruction engine specification*,
+Edge stop). The recursion restarts at column ``k`` when the guide steps from
+column ``k-1`` to ``k`` by more than ``512 T`` levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Function
+   * - [5:0]
+     - T
+     - 0
+     - threshold in steps of 512 guide levels (256 levels of mean clear);
+       ``T = 0`` restarts at every step that is not zero and ``T = 63`` only
+       at steps above 32,256
+   * - [8]
+     - EN
+     - 0
+     - enable
+
+EDGE is copied with the rest of the set when COMMIT is set, so a frame runs
+with or without the stop throughout. With EN clear the output equals the
+base revision's bit for bit. In ``rccb`` the register reads zero and
+ignores writes, so software tells the revisions apart by writing 0x3F to
+EDGE and reading it back. The enable stays clear while it does so.
+
+Test
+====
+
+Every flop is a scan flop on one of nine chains, inserted in layout. Chain
+``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` without inversion. The
+chains exist only in the netlist, and the RTL drives ``scan_out`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length in ``rccb`` (flops)
+   * - 0, 1, 2, 4, 5, 6
+     - pix_clk
+     - 657 each
+   * - 3, 7
+     - pix_clk
+     - 658 each
+   * - 8
+     - hclk
+     - 291
+
+The 5,549 flops of ``rccb`` are traced on the final netlist by the scan
+trace script. The ECO adds flops, so ``rccb_eco`` has its own lengths in its
+scan chain view.
+
+In shift mode both clocks run at 25 MHz with ``scan_en`` and ``test_mode``
+at 1, and the tester holds ``pix_rst_n`` and ``hresetn`` high. ``test_mode``
+opens every clock gate through its test input and takes each reset past its
+synchronizer straight to the flops. In function mode the chip ties
+``scan_en`` and ``test_mode`` to 0. No chain ends on a synchronizer's first
+stage.
+
+Estimates
+=========
+
+These parts of the views are estimates rather than sign-off results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Estimate
+   * - fast model
+     - The kit has no SRAM view at -40 C, so the -55 C view stands in at the
+       fast corner.
+   * - slow and fast SPEF
+     - The extraction rules are nominal only. The slow and fast corners take
+       the nominal capacitance times 1.12 and 0.88, with the nominal
+       resistance. Timed flat with the slow SPEF and the func constraints,
+       the base revision shows +0.609 ns of setup slack, against +0.674 ns in
+       sign-off, which extracts with its own settings.
+   * - timing models
+     - They are abstracts of the interface paths in func mode. Exceptions
+       given with ``-through`` or ``-to`` are left out, which concerns only
+       the bounds between the two clocks inside the block. There is no shift
+       mode model: shift timing at the chip takes the netlist, the SPEF and
+       the shift constraints.
+   * - constraint views
+     - The reference register of each clock is chosen with all three corners
+       loaded. Sign-off chooses it at each corner alone, which moved the
+       hclk output budgets by 0.01 ns at the slow corner.
+   * - power
+     - The 66.1 mW of the sign-off run for the workload comes from a
+       simulation without cell delays, so glitch power is left out.

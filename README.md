@@ -34,6 +34,7 @@ drawn by `make picture-final` without the supply nets;
   SRAM use, crossings, resets, timing budgets and floorplan.
 - [Interface](doc/interface.rst): ports, registers and the outcome where
   requests meet.
+- [Integration](doc/integration.rst): hand-off views, pins, supplies, clocks, port budgets, programming and test for the chip.
 - [Design review](doc/design_review.rst): the failing cases found in review,
   their fixes and the tests that cover them.
 - [Runs](runs/): the table of runs (`runs/runs.csv`), a record of each run
@@ -118,6 +119,8 @@ corners), and `scripts/layout_targets.py` for the targets that the command
 does not judge (starting and final utilization, outline ratio, clock skew
 and insertion delay at every corner). It took about an hour, most of it the
 DRC deck. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
+
+`make views` writes the hand-off views of both revisions into `build/views/` (`make views-base`, `make views-eco`; `make views-test` shows their checks failing on bad views).
 
 ## Tools the project needs
 
