@@ -12,7 +12,7 @@ include $(PROJECT_DIR)/flow/views.mk
 all: place
 
 # the test command of the README, and what continuous integration runs
-test ci: unit bench place equivalence early floorplan-check floorplan-check-test gates-placed layout-targets-test
+test ci: unit bench place equivalence early floorplan-check floorplan-check-test gates-placed layout-targets-test views-scripts-test
 
 # lock, design and the testbench on the RTL, with mutants and coverage
 bench:
