@@ -8,6 +8,7 @@ rccb,bench_out_pixels_per_cycle,2
 rccb,cell_area_um2,715218
 rccb,core_area_um2,3.75279e+06
 rccb,die_area_um2,3.99729e+06
+rccb,die_aspect_ratio,1.5784
 rccb,excepted_endpoints,632
 rccb,exceptions,14
 rccb,hold_slack_ns,0.0666
