@@ -202,6 +202,13 @@ the block. In sign-off the static IR drop inside the block was 0.50 mV
 (0.04 %) with every TopMetal1 pin shape held at the supply, so a chip grid that reaches
 every strap keeps the block's share of the drop at that level.
 
+Fill
+----
+
+The rows are closed with filler cells, without decap cells. The layout has no
+metal or active fill, and the PDK's density rules were not run on the block,
+so fill and the density check are left to the chip.
+
 Clocks and resets
 =================
 
