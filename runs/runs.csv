@@ -10,3 +10,5 @@ full_2,8b9ed40,sign-off stopped in DRC,1.146,0.000,0.096,0.0559,,
 full_3,5d944c6,sign-off,1.226,0.000,0.086,0.0559,0,2217091
 place_4,3bfc1af,global placement,0.415,0.000,-0.717,0.0519,,2179762
 full_4,3bfc1af,sign-off,0.674,0.000,0.067,0.0519,0,2216242
+full_5,35ea11a,sign-off (clean checkout),0.674,0.000,0.067,0.0519,0,2216242
+release_1,35ea11a,release sign-off (record row missing),0.674,0.000,0.067,0.0519,0,2216242
