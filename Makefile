@@ -3,6 +3,7 @@ BUILD_DIR = $(PROJECT_DIR)/build
 SIGNOFF_CONFIG = signoff/rccb.toml
 
 include $(PROJECT_DIR)/flow/flow.mk
+include $(PROJECT_DIR)/flow/eco.mk
 include $(PROJECT_DIR)/tests/unit/unit.mk
 include $(PROJECT_DIR)/tests/gates/gates.mk
 include $(PROJECT_DIR)/flow/views.mk
