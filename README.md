@@ -122,6 +122,25 @@ DRC deck. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 
 `make views` writes the hand-off views of both revisions into `build/views/` (`make views-base`, `make views-eco`; `make views-test` shows their checks failing on bad views).
 
+## Functional ECO
+
+The edge stop (`eco/rtl.patch`) is added to the routed base by these
+targets, each redone only when its inputs change. They need the base built
+through `make final`.
+
+| Target | Result under `build/eco/` |
+|---|---|
+| `make eco-synth` | the patched RTL in `src/rtl` and its netlist in `synth/` |
+| `make eco-changes` | `changes.txt`, checked against `eco/expected_changes.txt`, and `patch.tcl` |
+| `make eco-patch` | the patch on `6_final.odb`, its repair, and `flow/final.def`, `final.v`, `final.gds` |
+| `make eco-equivalence` | the final netlist proved equal to the patched RTL |
+| `make eco-gates` | scan shift and four-state reset run on the final netlist, in `gates/` |
+| `make eco-changes-test` | the change list seen to fail on a wrong expected set |
+
+Run `eco_1` ([runs/eco_1.rst](runs/eco_1.rst)) took under three minutes
+for all of them on six threads and passed a sign-off trial of 15 checks,
+DRC and LVS not run.
+
 ## Tools the project needs
 
 - `signoff`, the project's sign-off command. Only its SIGNOFF PASS signs
@@ -131,7 +150,8 @@ DRC deck. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
   [tools/README.rst](tools/README.rst), with OpenROAD-flow-scripts in
   `$FLOW_HOME` and the IHP SG13G2 kit.
 - Verilator (unit benches), Python 3 (floorplan check, scan trace, layout
-  targets, model check file), OpenROAD (layout pictures).
+  targets, model check file, ECO change list), Z3 (proofs of the nets that
+  the ECO reuses), OpenROAD (layout pictures).
 
 ## Closed
 
@@ -155,7 +175,10 @@ DRC deck. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
   therefore absent. The outline above still has to enter the locked limits,
   which this repository cannot change.
 - The release bars (`signoff run --release`) were not run.
-- The functional ECO that follows sign-off has not started.
+- The functional ECO of the edge stop (run `eco_1`) has not had DRC, LVS,
+  the bench on its netlist or a whole sign-off run. Nine of its 14 new hclk
+  registers hang two inverters above the hclk leaves, which had five free
+  places, and one base cell moved by a site.
 - Mutant survivors (the bars pass with them). `full_4` left four; the
   status request raised with nothing pending
   (`rccb_settings_xfer.sv:229`) then got a test (STATUS after an idle
