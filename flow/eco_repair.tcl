@@ -73,6 +73,16 @@ puts "nets open to repair: $scope_nets"
 remove_fillers
 global_route -start_incremental
 
+# Base cells are locked through the repair too, which else moves a
+# neighbour aside for a cell it makes larger.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $base [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
 # The cells' Liberty gives most outputs' capacitance limit only as its
 # default of 0.3 pF, which the repair does not apply by itself.
 set_max_capacitance 0.3 [current_design]
@@ -81,7 +91,6 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves -
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -skip_cell_moves -copy_registers off -verbose
 
 # only new and resized cells move
-set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_inst $name] && [lindex [dict get $before_inst $name] 0] eq [[$inst getMaster] getName]
