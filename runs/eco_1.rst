@@ -3,7 +3,7 @@ Functional ECO of the edge stop
 
 The edge stop of ``eco/rtl.patch`` was added to the routed base of run
 ``full_4`` by ``make eco-synth eco-changes eco-patch eco-equivalence
-eco-gates`` with ``NUM_CORES=6`` on the files of commit ``49ba26c`` (run
+eco-gates`` with ``NUM_CORES=6`` on the files of commit ``d3b5ad3`` (run
 ``eco_1``). The base database came from a build identical to ``full_4``.
 A second run from an empty ``build/eco`` gave the same patch, DEF and
 netlist byte for byte. A sign-off trial followed on a scratch configuration
@@ -17,11 +17,11 @@ Target                       Time    Result
 ============================ ======= ==================================================
 ``eco-synth``                16 s    32,287 cells, 5,583 registers (34 new)
 ``eco-changes``              11 s    34 new registers, 18 changed cones, list as expected
-``eco-patch``                75 s    200 gates and 34 registers copied, 41 cells swept
-``eco-equivalence``          57 s    EQUIVALENT (exit 0)
-``eco-gates``                6 s     SCAN PASS on 5,583 flops, RESET X PASS
+``eco-patch``                67 s    200 gates and 34 registers copied, 41 cells swept
+``eco-equivalence``          63 s    EQUIVALENT (exit 0)
+``eco-gates``                13 s    SCAN PASS on 5,583 flops, RESET X PASS
 ``eco-changes-test``         6 s     change list fails on a wrong expected set
-sign-off trial (``-j 6``)    8.4 min 15 checks passed
+sign-off trial (``-j 6``)    8.9 min 15 checks passed
 ============================ ======= ==================================================
 
 The equivalence check took 3 minutes in its first passing run.
@@ -58,8 +58,11 @@ What each run decided
 6. With no setup margin the repair left ``u_smoother.edge_q[7]`` at
    +0.28 ns in the flow's report. A margin of 0.5 ns on the ECO's cells
    sized 27 of them and added 79 buffers, and the flow then reported
-   +0.93 ns. Sign-off gives that endpoint +1.06 ns.
-7. The moved-cell limit was seen to fail at 0.001 % (one cell moved).
+   +0.93 ns. Sign-off gives that endpoint +1.05 ns.
+7. The repair moved one base cell (``_51738_``) by a site to make room for
+   a cell it enlarged, and the moved-cell limit was seen to fail on it at
+   0.001 %. Base cells are now locked through the repair too, and none
+   moves.
 
 Layout figures
 --------------
@@ -69,12 +72,12 @@ From the ECO's logs, against the routed base.
 ============================== ==========================================
 Figure                         Value
 ============================== ==========================================
-cells added                    346 (254 by the patch, 92 by the repair)
+cells added                    345 (254 by the patch, 91 by the repair)
 cells removed                  41 (dead cones and their repair buffers)
-cells resized, moved           0, 1 (``_51738_``, one site)
+cells resized, moved           0, 0
 moved-cell limit               896 (2 % of 44,800 instances)
 farthest legalization          84.8 um
-nets routed again              428 by the patch, 195 by the repair
+nets routed again              428 by the patch, 190 by the repair
 router violations, antennas    0, 0
 loads moved to buffered copies 31
 ============================== ==========================================
@@ -111,8 +114,8 @@ with ``--only``. DRC and LVS were not run.
 =================================== ========================== ==========================
 Figure                              ECO                        base (``full_4``)
 =================================== ========================== ==========================
-cells_added, removed, resized       346, 41, 0
-cells_moved, nets_rerouted          1, 657
+cells_added, removed, resized       345, 41, 0
+cells_moved, nets_rerouted          0, 652
 setup, func, slow / typ / fast      +0.675 / +2.782 / +3.548   +0.674 / +2.789 / +3.549
 setup, shift, slow / typ / fast     +6.523 / +7.128 / +7.453   +6.655 slow
 hold, func, slow / typ / fast       +0.244 / +0.151 / +0.068
@@ -121,7 +124,7 @@ hold, worst                         +0.068                     +0.067
 smooth_loop, func, slow             +2.156
 clock skew, latency (pix_clk, slow) 0.298, 2.552 ns            0.298, 2.550 ns
 port skew                           0.153 ns                   0.151 ns
-wire length, vias                   2,406,405 um, 308,498      2,373,755 um, 305,282
+wire length, vias                   2,406,437 um, 308,510      2,373,755 um, 305,282
 router violations                   0                          0
 =================================== ========================== ==========================
 
@@ -130,7 +133,7 @@ Endpoints of the changed logic at sign-off, function mode:
 ============================= ========== ==========
 Endpoints                     setup slow hold fast
 ============================= ========== ==========
-``u_smoother.edge_q`` D       +1.056     +0.147
+``u_smoother.edge_q`` D       +1.054     +0.147
 ``u_smoother.weight_q`` D     +6.661     +0.221
 ``u_regs.edge_*`` D           +8.674     +0.163
 ``u_xfer.xfer_edge_*`` D      +16.644    +0.334

@@ -137,7 +137,7 @@ through `make final`.
 | `make eco-gates` | scan shift and four-state reset run on the final netlist, in `gates/` |
 | `make eco-changes-test` | the change list seen to fail on a wrong expected set |
 
-Run `eco_1` ([runs/eco_1.rst](runs/eco_1.rst)) took under three minutes
+Run `eco_1` ([runs/eco_1.rst](runs/eco_1.rst)) took about three minutes
 for all of them on six threads and passed a sign-off trial of 15 checks,
 DRC and LVS not run.
 
@@ -178,7 +178,7 @@ DRC and LVS not run.
 - The functional ECO of the edge stop (run `eco_1`) has not had DRC, LVS,
   the bench on its netlist or a whole sign-off run. Nine of its 14 new hclk
   registers hang two inverters above the hclk leaves, which had five free
-  places, and one base cell moved by a site.
+  places.
 - Mutant survivors (the bars pass with them). `full_4` left four; the
   status request raised with nothing pending
   (`rccb_settings_xfer.sv:229`) then got a test (STATUS after an idle
