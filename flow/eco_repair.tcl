@@ -87,8 +87,8 @@ foreach inst [$block getInsts] {
 # default of 0.3 pF, which the repair does not apply by itself.
 set_max_capacitance 0.3 [current_design]
 repair_design -cap_margin 25 -slew_margin 25 -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves -skip_last_gasp -copy_registers off -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -skip_cell_moves -copy_registers off -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 
 # only new and resized cells move
 foreach inst [$block getInsts] {
