@@ -31,7 +31,6 @@ $(ECO_SYNTH)/$(DESIGN_NAME).v: $(ECO_SYNTH)/inputs.sha256
 # changes against the expected list, and the patch
 ECO_FLOW = $(ECO_DIR)/flow
 ECO_RESULTS = $(ECO_FLOW)/results/ihp-sg13g2/$(DESIGN_NAME)/eco
-ECO_LOGS = $(ECO_FLOW)/logs/ihp-sg13g2/$(DESIGN_NAME)/eco
 ECO_EXPECTED = $(PROJECT_DIR)/eco/expected_changes.txt
 ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 
