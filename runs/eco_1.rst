@@ -3,7 +3,7 @@ Functional ECO of the edge stop
 
 The edge stop of ``eco/rtl.patch`` was added to the routed base of run
 ``full_4`` by ``make eco-synth eco-changes eco-patch eco-equivalence
-eco-gates`` with ``NUM_CORES=6`` on the files of commit ``d3b5ad3`` (run
+eco-gates`` with ``NUM_CORES=6`` on the files of commit ``790ede1`` (run
 ``eco_1``). The base database came from a build identical to ``full_4``.
 A second run from an empty ``build/eco`` gave the same patch, DEF and
 netlist byte for byte. A sign-off trial followed on a scratch configuration
@@ -19,7 +19,7 @@ Target                       Time    Result
 ``eco-changes``              11 s    34 new registers, 18 changed cones, list as expected
 ``eco-patch``                67 s    200 gates and 34 registers copied, 41 cells swept
 ``eco-equivalence``          63 s    EQUIVALENT (exit 0)
-``eco-gates``                13 s    SCAN PASS on 5,583 flops, RESET X PASS
+``eco-gates``                8 s     SCAN PASS on 5,583 flops, RESET X PASS
 ``eco-changes-test``         6 s     change list fails on a wrong expected set
 sign-off trial (``-j 6``)    8.9 min 15 checks passed
 ============================ ======= ==================================================
@@ -62,7 +62,8 @@ What each run decided
 7. The repair moved one base cell (``_51738_``) by a site to make room for
    a cell it enlarged, and the moved-cell limit was seen to fail on it at
    0.001 %. Base cells are now locked through the repair too, and none
-   moves.
+   moves. The repair's own options were then cut to OpenROAD's, which
+   gave the same netlist and sign-off figures.
 
 Layout figures
 --------------

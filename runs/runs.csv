@@ -12,4 +12,4 @@ place_4,3bfc1af,global placement,0.415,0.000,-0.717,0.0519,,2179762
 full_4,3bfc1af,sign-off,0.674,0.000,0.067,0.0519,0,2216242
 full_5,35ea11a,sign-off (clean checkout),0.674,0.000,0.067,0.0519,0,2216242
 release_1,35ea11a,release sign-off (record row missing),0.674,0.000,0.067,0.0519,0,2216242
-eco_1,d3b5ad3,functional ECO sign-off trial,0.675,0.000,0.068,,0,2220780
+eco_1,790ede1,functional ECO sign-off trial,0.675,0.000,0.068,,0,2220780
