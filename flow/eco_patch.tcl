@@ -159,11 +159,9 @@ proc net_gap {net point} {
 
 # routed base
 set before_inst [dict create]
-set instance_count 0
 foreach inst [$block getInsts] {
   if {[is_filler $inst]} continue
   dict set before_inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  incr instance_count
 }
 set before_net [dict create]
 foreach net [$block getNets] {
