@@ -74,6 +74,7 @@
       "+test=sofrace",
       "+test=knee",
       "+test=widths",
+      "+test=tall",
       "+test=markers",
       "+test=regs",
       "+test=lateack",
