@@ -70,3 +70,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in after the floorplan and stitched after global placement"
+
+# The design's bench with white-box probes added (tb/rccb_probes.sv): the
+# smoother's clock stopped in even lines, and the lines and cycles in which
+# CR0, CR1 and CR2 are written. The probes are bound to the clock gate cell
+# and the SRAM macros, which the design's bench must not reach (it also runs
+# on flat netlists), so they run only here, where they count for mutants and
+# coverage but not at a release.
+[[extra_bench]]
+top = "rccb_tb"
+files = ["tb/rccb_model_pkg.sv", "tb/rccb_pattern_pkg.sv", "tb/rccb_expected_frame_pkg.sv", "tb/rccb_ahb_master.sv", "tb/rccb_tb.sv", "tb/rccb_probes.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = { "probes,test=frames" = "+test=frames", "probes,test=widths" = "+test=widths", "probes,test=markers" = "+test=markers", "probes,test=pixreset" = "+test=pixreset" }
