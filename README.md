@@ -86,7 +86,8 @@ checkout small, but a plain folder serves):
 - `make unit`: ten unit benches in Verilator, among them the smoothing loop
   against its original form (negative exact halves, `w = 0`, `w = 2^F`,
   extremes);
-- `make bench`: `signoff run` on lock, design, bench, mutants and coverage;
+- `make bench`: `signoff run` on lock, design, bench, mutants and coverage,
+  with the extra bench of probes for mutants and coverage;
 - `make place`: synthesis, floorplan, scan swap, macro placement, supply
   grid, global placement and scan stitching, with a timing report in
   `build/flow/place_timing.rpt`; the flow stops on an unconstrained endpoint,
@@ -162,7 +163,9 @@ DRC and LVS not run.
 - Reference model (integer, smoothing recursion in its original form) and a
   second implementation in `tests/cases/make_model_check.py` that generates
   `tests/cases/model_check.hex`, which the testbench's `model` run compares.
-- Testbench: eleven runs, all passing, each with a watchdog; unit benches.
+- Testbench: twelve runs (the most that sign-off takes), all passing, each
+  with a watchdog; an extra bench of white-box probes (the smoother's clock
+  gating, the CR0 to CR2 writes); unit benches.
 - Constraints for modes `func` and `shift`, flow through global placement,
   equivalence, early sign-off, floorplan check, scan and four-state runs on
   the placed netlist in `make test`.
@@ -179,19 +182,27 @@ DRC and LVS not run.
   the bench on its netlist or a whole sign-off run. Nine of its 14 new hclk
   registers hang two inverters above the hclk leaves, which had five free
   places.
-- Mutant survivors (the bars pass with them). `full_4` left four; the
-  status request raised with nothing pending
-  (`rccb_settings_xfer.sv:229`) then got a test (STATUS after an idle
-  fabric reset), and `make bench` on commit `91b8f11` leaves three, with
-  93.3 % of all mutants and 95.0 % of control mutants caught and 100 % of
-  lines and branches covered:
-  - `rccb_window.sv:58`, bit 10 of the line count stuck at 0: reached only by
-    frames of 1,024 lines or more, and bench frames are at most 128 lines.
+- Mutants: `make bench` on commit `9ebf06f` leaves no survivor, with
+  100 % of all mutants (30 of 30, one more proved equivalent) and 100 % of
+  control mutants (20 of 20) caught and 100 % of lines and branches covered.
+  The three that `make bench` on commit `91b8f11` left are answered as
+  follows:
+  - `rccb_window.sv:58`, bit 10 of the line count stuck at 0: caught by the
+    bench run `tall`, one 64 x 1,030 frame at the minimum blanking, checked
+    against the reference model (0.6 s of processor time).
   - `rccb_clock_gate.sv:8`, the smoother's clock enable stuck at 1, and
-    `rccb_smoother.sv:54`, line 1 counted as a smoothing line: both change
-    which cycles the smoother's registers load. No bench run shows an output
-    difference; whether any input does is not proved (the sign-off tool's
-    proof did not finish).
+    `rccb_smoother.sv:54`, line 1 counted as a smoothing line: neither
+    changes an output in any run, only which cycles the smoother clocks and
+    which lines write CR0, CR1 and CR2. The probes of the extra bench
+    (`tb/rccb_probes.sv`, in `signoff/rccb.toml`) catch both: no smoother
+    clock edge within an even line, and CR0 to CR2 written only on lines 3
+    to H+1. The design's bench may not reach inside the design, so the
+    probes are bound to the clock gate cell and the SRAM macros, and the
+    extra bench does not count at a release (`signoff run --release`). By
+    the design's own bench alone, which is what binds there, 96.7 % of all
+    mutants and 95.0 % of control mutants are caught, and these two survive:
+    no run shows an output difference, and the sign-off tool's proof that
+    none exists did not finish.
 - Cell counts by unit lie over the plan's budgets in the back end (matrix
   4,899, recombination 6,437); the total stays near the estimate.
 - The flow's own routed timing report reads extracted wires through SPEF
