@@ -74,7 +74,6 @@
       "+test=sofrace",
       "+test=knee",
       "+test=widths",
-      "+test=tall",
       "+test=markers",
       "+test=regs",
       "+test=lateack",
