@@ -40,13 +40,27 @@ SIGNOFF_OUT = $(BUILD_DIR)/signoff/full
 # --record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
 
+# Both revisions from one command: the base's layout, then the ECO on it.
+# The two sign-off runs go side by side, each with its own log, and the
+# target fails if either fails.
+SIGNOFF_ECO_CONFIG = signoff/rccb_eco.toml
+SIGNOFF_ECO_OUT = $(BUILD_DIR)/signoff/eco
+
 signoff: $(FLOW_WORK)/final.def
 	$(MAKE) --no-print-directory scan-shift reset-x GATES_NETLIST=$(FLOW_WORK)/final.v
+	$(MAKE) --no-print-directory eco-src eco-changes-test eco-patch eco-equivalence eco-gates
 	mkdir -p $(BUILD_DIR)/signoff
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(BUILD_DIR)/signoff/full.log 2>&1; \
-	  status=$$?; cat $(BUILD_DIR)/signoff/full.log; exit $$status
+	{ signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(BUILD_DIR)/signoff/full.log 2>&1; \
+	  echo $$? > $(BUILD_DIR)/signoff/full.status; } & \
+	{ signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT) > $(BUILD_DIR)/signoff/eco.log 2>&1; \
+	  echo $$? > $(BUILD_DIR)/signoff/eco.status; } & \
+	wait
+	cat $(BUILD_DIR)/signoff/full.log $(BUILD_DIR)/signoff/eco.log
+	test "$$(cat $(BUILD_DIR)/signoff/full.status)" = 0 && test "$$(cat $(BUILD_DIR)/signoff/eco.status)" = 0
 	python3 $(PROJECT_DIR)/scripts/layout_targets.py $(FLOW_LOGS)/2_1_floorplan.log \
 	  $(SIGNOFF_OUT) $(BUILD_DIR)/signoff/layout_targets.txt
+	python3 $(PROJECT_DIR)/scripts/layout_targets.py $(FLOW_LOGS)/2_1_floorplan.log \
+	  $(SIGNOFF_ECO_OUT) $(BUILD_DIR)/signoff/layout_targets_eco.txt
 
 # picture of the routed layout; doc/images/routed.png is a copy of its output
 picture-final: $(FLOW_WORK)/final.def
