@@ -7,13 +7,14 @@ include $(PROJECT_DIR)/flow/eco.mk
 include $(PROJECT_DIR)/tests/unit/unit.mk
 include $(PROJECT_DIR)/tests/gates/gates.mk
 include $(PROJECT_DIR)/flow/views.mk
+include $(PROJECT_DIR)/eco/eco.mk
 
 .PHONY: all test ci bench early signoff picture picture-final gates-placed
 
 all: place
 
 # the test command of the README, and what continuous integration runs
-test ci: unit bench place equivalence early floorplan-check floorplan-check-test gates-placed layout-targets-test views-scripts-test
+test ci: unit bench eco-unit eco-bench place equivalence early floorplan-check floorplan-check-test gates-placed layout-targets-test views-scripts-test
 
 # lock, design and the testbench on the RTL, with mutants and coverage
 bench:
