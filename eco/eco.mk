@@ -12,7 +12,7 @@ ECO_SIGNOFF_CONFIG = signoff/rccb_eco.toml
 # further options of the sign-off command, such as -j 4
 ECO_SIGNOFF_FLAGS ?=
 
-.PHONY: eco-src eco-unit eco-bench
+.PHONY: eco-src eco-unit eco-bench eco-same-output
 
 eco-src: $(ECO_SRC)/.patched
 
@@ -51,3 +51,8 @@ eco-bench: eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_FLAGS) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD_DIR)/signoff/eco_bench
 
+# the patched copy with the stop disabled against the base, bit for bit on
+# the pixel and register outputs of the named runs (not part of make test)
+ECO_SAME_RUNS ?= workload frames sofrace
+eco-same-output: eco-src
+	cd $(PROJECT_DIR) && bash eco/same_output.sh $(ECO_BUILD)/same $(ECO_SAME_RUNS)
