@@ -27,17 +27,18 @@ $(ECO_SRC)/.patched: $(ECO_BUILD)/src.sha256
 	rm -rf $(ECO_SRC) $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new
 	cd $(PROJECT_DIR) && cp -p --parents $(patsubst $(PROJECT_DIR)/%,%,$(ECO_COPIED)) $(ECO_SRC).new/
-	for p in $(ECO_PATCHES); do \
-	  echo "applying $$(basename $$p)"; \
+	@for p in $(ECO_PATCHES); do \
+	  log=$(ECO_BUILD)/$$(basename $$p).log; \
+	  echo "patch -p1 < $$p"; \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(ECO_SRC).new -i $$p \
-	    > $(ECO_BUILD)/$$(basename $$p).log 2>&1 || { cat $(ECO_BUILD)/$$(basename $$p).log; exit 1; }; \
-	  if grep -Ei "fuzz|reject|fail|malformed|garbage|ignor" $(ECO_BUILD)/$$(basename $$p).log; then exit 1; fi; \
-	  grep -i "offset" $(ECO_BUILD)/$$(basename $$p).log || true; \
+	    > $$log 2>&1 || { cat $$log; echo "$$(basename $$p) does not apply"; exit 1; }; \
+	  if grep -Ei "fuzz|reject|fail|malformed|garbage|ignor" $$log; then echo "$$(basename $$p) does not apply cleanly"; exit 1; fi; \
+	  grep -i "offset" $$log || true; \
 	done
-	! find $(ECO_SRC).new -name '*.rej' -o -name '*.orig' | grep .
+	@! find $(ECO_SRC).new -name '*.rej' -o -name '*.orig' | grep .
 	cd $(ECO_SRC).new/tests/cases && python3 make_model_check.py
-	tail -n +2 $(PROJECT_DIR)/tests/cases/model_check.hex > $(ECO_BUILD)/base_cases.hex
-	tail -n +2 $(ECO_SRC).new/tests/cases/model_check.hex | head -n $$(wc -l < $(ECO_BUILD)/base_cases.hex) \
+	@tail -n +2 $(PROJECT_DIR)/tests/cases/model_check.hex > $(ECO_BUILD)/base_cases.hex
+	@tail -n +2 $(ECO_SRC).new/tests/cases/model_check.hex | head -n $$(wc -l < $(ECO_BUILD)/base_cases.hex) \
 	  | cmp -s - $(ECO_BUILD)/base_cases.hex || { echo "model_check.hex: the base cases changed"; exit 1; }
 	touch $(ECO_SRC).new/.patched
 	mv $(ECO_SRC).new $(ECO_SRC)

@@ -126,10 +126,10 @@ index 434aecf..ec9df45 100644
  
 diff --git a/tb/rccb_tb_edge_tests.svh b/tb/rccb_tb_edge_tests.svh
 new file mode 100644
-index 0000000..d9929e9
+index 0000000..ab511c3
 --- /dev/null
 +++ b/tb/rccb_tb_edge_tests.svh
-@@ -0,0 +1,444 @@
+@@ -0,0 +1,445 @@
 +  // Edge stop of the revision rccb_eco: the EDGE register, its crossing with
 +  // the settings set, and the restart of the smoothing recursion at a guide
 +  // step above 512 T (specification, section "Edge stop").
@@ -322,10 +322,11 @@ index 0000000..d9929e9
 +
 +  // register EDGE: reset value, field bits, adjacent transfers
 +  task automatic edge_registers();
-+    bit [31:0] values[7];
++    bit [31:0] values[8];
 +    expect_reg(REG_EDGE, 0, "EDGE at reset");
-+    values = '{32'h0000_013F, 32'hFFFF_FFFF, 32'hFFFF_FEC0, 32'h0000_0100, 32'h0000_002A,
-+               32'h0000_01C0, 32'h8000_0201};
++    // 0x3F, enable clear, is how software tells the revisions apart
++    values = '{32'h0000_003F, 32'h0000_013F, 32'hFFFF_FFFF, 32'hFFFF_FEC0, 32'h0000_0100,
++               32'h0000_002A, 32'h0000_01C0, 32'h8000_0201};
 +    foreach (values[i]) begin
 +      write_reg(REG_EDGE, values[i]);
 +      expect_reg(REG_EDGE, edge_image(values[i]), $sformatf("EDGE written 0x%08h", values[i]));
