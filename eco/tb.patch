@@ -126,10 +126,10 @@ index 434aecf..ec9df45 100644
  
 diff --git a/tb/rccb_tb_edge_tests.svh b/tb/rccb_tb_edge_tests.svh
 new file mode 100644
-index 0000000..ab511c3
+index 0000000..9cf7e55
 --- /dev/null
 +++ b/tb/rccb_tb_edge_tests.svh
-@@ -0,0 +1,445 @@
+@@ -0,0 +1,446 @@
 +  // Edge stop of the revision rccb_eco: the EDGE register, its crossing with
 +  // the settings set, and the restart of the smoothing recursion at a guide
 +  // step above 512 T (specification, section "Edge stop").
@@ -201,7 +201,7 @@ index 0000000..ab511c3
 +  // step at k = 1 and the larger one at k = 2, an odd row the reverse;
 +  // variant 1 swaps them, so two frames give both at both places on the
 +  // first and the last row. Further along the row the steps are 512 T,
-+  // 512 T + 1, 512 T - 1, 0 and a little above. The direction alternates,
++  // 512 T + 1, 512 T - 1, 0 and 512 T + 2^b for b = 0 to 8. The direction alternates,
 +  // so the guide swings between two levels, and the chroma of both
 +  // channels swings with every sample, so that each step has other chroma
 +  // on its two sides.
@@ -243,7 +243,8 @@ index 0000000..ab511c3
 +              2: size = (step > 0) ? step - 1 : 0;
 +              3: size = step;
 +              4: size = 0;
-+              default: size = step + 1 + random_range(state, 1, 200);
++              // above by a power of two, 1 to 256, each bit of the step's low part
++              default: size = step + (1 << ((5 * j + k / 6) % 9));
 +            endcase
 +          level = up ? level + size : level - size;
 +          if (level < 0) level = 0;
@@ -810,7 +811,7 @@ index d351d48..be3998a 100644
        $finish;
      end else begin
 diff --git a/tests/unit/rccb_smoother_tb.sv b/tests/unit/rccb_smoother_tb.sv
-index 81c2dca..a44c1dc 100644
+index 81c2dca..749c75c 100644
 --- a/tests/unit/rccb_smoother_tb.sv
 +++ b/tests/unit/rccb_smoother_tb.sv
 @@ -12,6 +12,8 @@ module rccb_smoother_tb;
@@ -889,7 +890,7 @@ index 81c2dca..a44c1dc 100644
 +            0, 1: size = step;
 +            2, 3: size = step + 1;
 +            4: size = (step > 0) ? step - 1 : 0;
-+            default: size = step + 1 + $urandom_range(200);
++            default: size = step + (($urandom_range(1) != 0) ? (1 << $urandom_range(8)) : 1 + $urandom_range(200));
 +          endcase
 +          if (k <= 2) begin
 +            size = step + (k + j + frames) % 2;
