@@ -88,6 +88,8 @@ checkout small, but a plain folder serves):
   extremes);
 - `make bench`: `signoff run` on lock, design, bench, mutants and coverage,
   with the extra bench of probes for mutants and coverage;
+- `make eco-unit` and `make eco-bench`: the same unit benches and sign-off
+  checks on the revision `rccb_eco` (see below);
 - `make place`: synthesis, floorplan, scan swap, macro placement, supply
   grid, global placement and scan stitching, with a timing report in
   `build/flow/place_timing.rpt`; the flow stops on an unconstrained endpoint,
@@ -142,6 +144,31 @@ Run `eco_1` ([runs/eco_1.rst](runs/eco_1.rst)) took about three minutes
 for all of them on six threads and passed a sign-off trial of 15 checks,
 DRC and LVS not run.
 
+### Bench of rccb_eco
+
+The bench's change for the edge stop (specification, section Edge stop) is
+`eco/tb.patch`: reference model with EDGE and the restart rule, the second
+implementation's edge cases, run `edge` in `tb/rccb_tb_edge_tests.svh`, and
+EDGE in the register, settings crossing and smoother unit benches. `make
+eco-src` applies `eco/rtl.patch` and it, with no fuzz and no reject, to a
+copy of `rtl/`, `tb/`, `tests/unit/` and `tests/cases/` in `build/eco/src/`,
+and redoes it only when an input's content changes.
+`eco/design.json` names that copy, and `signoff/rccb_eco.toml` is
+`signoff/rccb.toml` on it.
+
+- `make eco-unit`: every unit bench on the copy, 10 of 10 passing (3.4
+  minutes one at a time).
+- `make eco-bench`: `signoff run signoff/rccb_eco.toml --only
+  lock,design,bench,mutants,coverage`: 12 of 12 runs pass, 28 of 30 mutants
+  and 19 of 20 control mutants caught (the base's three survivors, no
+  survivor in the ECO's logic), 100 % of lines and branches (6.7 minutes
+  with `ECO_SIGNOFF_FLAGS="-j 4"`; run `edge` simulates in 0.3 s).
+- `make eco-same-output`, not in `make test`: the copy with the stop
+  disabled gives the base's pixel and register outputs bit for bit on the
+  runs named in `ECO_SAME_RUNS` (workload, frames and sofrace by default;
+  hreset, pixreset, knee, widths, markers and lateack agree as well, and
+  regs, which reads EDGE back, cannot).
+
 ## Tools the project needs
 
 - `signoff`, the project's sign-off command. Only its SIGNOFF PASS signs
@@ -182,6 +209,8 @@ DRC and LVS not run.
   the bench on its netlist or a whole sign-off run. Nine of its 14 new hclk
   registers hang two inverters above the hclk leaves, which had five free
   places.
+- The bench of `rccb_eco` passes `make eco-bench` on the patched RTL; the
+  bench on its netlists (gatesim) has not run.
 - Mutants: `make bench` on commit `9ebf06f` leaves no survivor, with
   100 % of all mutants (30 of 30, one more proved equivalent) and 100 % of
   control mutants (20 of 20) caught and 100 % of lines and branches covered.
