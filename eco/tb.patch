@@ -94,10 +94,10 @@ index f55ac0e..d58d672 100644
  
      // recursion along each row
 diff --git a/tb/rccb_tb.sv b/tb/rccb_tb.sv
-index 434aecf..ec9df45 100644
+index 434aecf..9f3fdde 100644
 --- a/tb/rccb_tb.sv
 +++ b/tb/rccb_tb.sv
-@@ -606,10 +606,18 @@ module rccb_tb;
+@@ -606,9 +606,19 @@ module rccb_tb;
      s.m_g1 = 12'(g1);
      s.m_b0 = 12'(b0);
      s.m_b1 = 12'(b1);
@@ -111,19 +111,20 @@ index 434aecf..ec9df45 100644
 +`define MODEL_CHECK_FILE "tests/cases/model_check.hex"
 +`endif
 +
-   `include "rccb_tb_tests.svh"
++  // runs of the edge stop (rccb_eco)
 +  `include "rccb_tb_edge_tests.svh"
++
+   `include "rccb_tb_tests.svh"
  
    initial begin
-     int watchdog_us;
-@@ -679,6 +687,7 @@ module rccb_tb;
-       "regs": test_regs();
-       "lateack": test_lateack();
-       "model": test_model();
+@@ -669,6 +679,7 @@ module rccb_tb;
+     reset_both();
+     case (test_name)
+       "workload": test_workload();
 +      "edge": test_edge();
-       default: finish_fail($sformatf("unknown test %s", test_name));
-     endcase
- 
+       "frames": test_frames();
+       "pixreset": test_pixreset();
+       "hreset": test_hreset();
 diff --git a/tb/rccb_tb_edge_tests.svh b/tb/rccb_tb_edge_tests.svh
 new file mode 100644
 index 0000000..9cf7e55

@@ -154,15 +154,17 @@ eco-src` applies `eco/rtl.patch` and it, with no fuzz and no reject, to a
 copy of `rtl/`, `tb/`, `tests/unit/` and `tests/cases/` in `build/eco/src/`,
 and redoes it only when an input's content changes.
 `eco/design.json` names that copy, and `signoff/rccb_eco.toml` is
-`signoff/rccb.toml` on it.
+`signoff/rccb.toml` on it. When the base `tb/` or `tests/` moves under the
+patch, `eco/refresh_tb_patch.sh` merges it in again (three-way, from this
+repository's history) and writes the patch anew.
 
-- `make eco-unit`: every unit bench on the copy, 10 of 10 passing (3.4
-  minutes one at a time).
+- `make eco-unit`: every unit bench on the copy, 10 of 10 passing (3.1 to
+  3.4 minutes one at a time).
 - `make eco-bench`: `signoff run signoff/rccb_eco.toml --only
   lock,design,bench,mutants,coverage`: 12 of 12 runs pass, 28 of 30 mutants
   and 19 of 20 control mutants caught (the base's three survivors, no
-  survivor in the ECO's logic), 100 % of lines and branches (6.7 minutes
-  with `ECO_SIGNOFF_FLAGS="-j 4"`; run `edge` simulates in 0.3 s).
+  survivor in the ECO's logic), 100 % of lines and branches (5.7 to 7.2
+  minutes with `ECO_SIGNOFF_FLAGS="-j 4"`; run `edge` simulates in 0.3 s).
 - `make eco-same-output`, not in `make test`: the copy with the stop
   disabled gives the base's pixel and register outputs bit for bit on the
   runs named in `ECO_SAME_RUNS` (workload, frames and sofrace by default;
