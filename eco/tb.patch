@@ -94,7 +94,7 @@ index f55ac0e..d58d672 100644
  
      // recursion along each row
 diff --git a/tb/rccb_tb.sv b/tb/rccb_tb.sv
-index 434aecf..9f3fdde 100644
+index 918d7b7..06154ac 100644
 --- a/tb/rccb_tb.sv
 +++ b/tb/rccb_tb.sv
 @@ -606,9 +606,19 @@ module rccb_tb;
@@ -578,10 +578,10 @@ index 0000000..9cf7e55
 +    repeat (4) @(posedge pix_clk);
 +  endtask
 diff --git a/tb/rccb_tb_tests.svh b/tb/rccb_tb_tests.svh
-index ae1a8ec..75ff751 100644
+index 487d2e7..fc07348 100644
 --- a/tb/rccb_tb_tests.svh
 +++ b/tb/rccb_tb_tests.svh
-@@ -611,7 +611,8 @@
+@@ -627,7 +627,8 @@
        expect_reg(unmapped[i], 0, $sformatf("unmapped 0x%02h", unmapped[i]));
      end
      write_reg(REG_EDGE, 32'h0000_013F);
@@ -591,7 +591,7 @@ index ae1a8ec..75ff751 100644
      expect_defaults(32'h0100_0040, "after unmapped writes");
  
      // clamps and field widths
-@@ -815,6 +816,8 @@
+@@ -831,6 +832,8 @@
      bit [35:0] rgb[];
      settings_t s;
      int compared;
@@ -600,7 +600,7 @@ index ae1a8ec..75ff751 100644
  
      // stage by stage, worked by hand
      expect_value(mirror(-2, 8), 2, "mirror(-2, 8)");
-@@ -879,7 +882,7 @@
+@@ -895,7 +898,7 @@
      end
  
      // cases from the second implementation
@@ -609,7 +609,7 @@ index ae1a8ec..75ff751 100644
      cases = int'(check_words[0]);
      if (cases < 1) report_error("model_check.hex holds no case");
      index = 1;
-@@ -887,10 +890,13 @@
+@@ -903,10 +906,13 @@
      for (int c = 0; c < cases; c++) begin
        int height;
        int width;
@@ -625,7 +625,7 @@ index ae1a8ec..75ff751 100644
        index += 7;
        width = int'(s.width);
        raw = new[width * height];
-@@ -908,4 +914,5 @@
+@@ -924,4 +930,5 @@
      end
      $display("model: %0d pixels compared with the second implementation", compared);
      if (compared == 0) report_error("no model case compared");

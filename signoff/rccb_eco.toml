@@ -73,3 +73,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in after the floorplan and stitched after global placement"
+
+# The design's bench with white-box probes added (tb/rccb_probes.sv): the
+# smoother's clock stopped in even lines, and the lines and cycles in which
+# CR0, CR1 and CR2 are written. The probes are bound to the clock gate cell
+# and the SRAM macros, which the design's bench must not reach (it also runs
+# on flat netlists), so they run only here, where they count for mutants and
+# coverage but not at a release.
+[[extra_bench]]
+top = "rccb_tb"
+files = ["build/eco/src/tb/rccb_model_pkg.sv", "build/eco/src/tb/rccb_pattern_pkg.sv", "build/eco/src/tb/rccb_expected_frame_pkg.sv",
+         "build/eco/src/tb/rccb_ahb_master.sv", "build/eco/src/tb/rccb_tb.sv", "build/eco/src/tb/rccb_probes.sv"]
+inc = ["build/eco/src/tb"]
+defines = { MODEL_CHECK_FILE = '"build/eco/src/tests/cases/model_check.hex"' }
+timescale = "1ns/1ps"
+plusargs = { "probes,test=frames" = "+test=frames", "probes,test=widths" = "+test=widths", "probes,test=markers" = "+test=markers", "probes,test=pixreset" = "+test=pixreset" }
