@@ -158,18 +158,20 @@ and redoes it only when an input's content changes.
 patch, `eco/refresh_tb_patch.sh` merges it in again (three-way, from this
 repository's history) and writes the patch anew.
 
-- `make eco-unit`: every unit bench on the copy, 10 of 10 passing (3.1 to
-  3.4 minutes one at a time).
+- `make eco-unit`: every unit bench on the copy, 10 of 10 passing (3 to 4
+  minutes one at a time).
 - `make eco-bench`: `signoff run signoff/rccb_eco.toml --only
-  lock,design,bench,mutants,coverage`: 12 of 12 runs pass, 28 of 30 mutants
-  and 19 of 20 control mutants caught (the base's three survivors, no
-  survivor in the ECO's logic), 100 % of lines and branches (5.7 to 7.2
-  minutes with `ECO_SIGNOFF_FLAGS="-j 4"`; run `edge` simulates in 0.3 s).
+  lock,design,bench,mutants,coverage`, with the base's extra bench of probes
+  on the copy: 12 of 12 runs pass, 30 of 30 mutants and 20 of 20 control
+  mutants caught (96.7 % and 95 % by the design's bench alone), 100 % of
+  lines and branches (8.5 minutes with `ECO_SIGNOFF_FLAGS="-j 4"` on a
+  shared machine; run `edge` simulates in 0.3 s).
 - `make eco-same-output`, not in `make test`: the copy with the stop
   disabled gives the base's pixel and register outputs bit for bit on the
   runs named in `ECO_SAME_RUNS` (workload, frames and sofrace by default;
   hreset, pixreset, knee, widths, markers and lateack agree as well, and
-  regs, which reads EDGE back, cannot).
+  regs, which reads EDGE back, cannot). About 5 minutes for two bench
+  builds.
 
 ## Tools the project needs
 
@@ -212,7 +214,9 @@ repository's history) and writes the patch anew.
   registers hang two inverters above the hclk leaves, which had five free
   places.
 - The bench of `rccb_eco` passes `make eco-bench` on the patched RTL; the
-  bench on its netlists (gatesim) has not run.
+  bench on its netlists (gatesim) has not run. `make test` with the two
+  ECO targets was not timed from a fresh clone: they took about 4 and 8.5
+  minutes here on four threads.
 - Mutants: `make bench` on commit `9ebf06f` leaves no survivor, with
   100 % of all mutants (30 of 30, one more proved equivalent) and 100 % of
   control mutants (20 of 20) caught and 100 % of lines and branches covered.
