@@ -51,7 +51,7 @@ reason = "settings and status handshakes, request and acknowledge levels, each t
 [[crossing]]
 scheme = "qualified"
 from = ["u_xfer.xfer_*"]
-reason = "settings transfer register, without reset and changed only in its copy cycle; the pixel shadow loads it on the synchronized acknowledge"
+reason = "settings transfer register, EDGE's threshold and enable included, without reset and changed only in its copy cycle; the pixel shadow loads it on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
@@ -88,3 +88,20 @@ inc = ["build/eco/src/tb"]
 defines = { MODEL_CHECK_FILE = '"build/eco/src/tests/cases/model_check.hex"' }
 timescale = "1ns/1ps"
 plusargs = { "probes,test=frames" = "+test=frames", "probes,test=widths" = "+test=widths", "probes,test=markers" = "+test=markers", "probes,test=pixreset" = "+test=pixreset" }
+
+# The ECO starts from the base's routed layout and keeps its ports, pin
+# shapes, pin order, outline and clock tree. The edge stop's 34 registers
+# are new sinks on clock nets of the base's tree, which is why they stand
+# under except.
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_regs.edge_threshold_q*", "u_regs.edge_enable_q*", "u_xfer.xfer_edge_threshold_q*",
+          "u_xfer.xfer_edge_enable_q*", "u_xfer.edge_threshold_q*", "u_xfer.edge_enable_q*", "u_smoother.edge_q*"]
+reason = "the edge stop adds 34 registers (EDGE, its transfer copy, its pixel shadow and the smoother's 13-stage flag pipeline), each clocked from an existing net of the base's tree"
+
+# at most 2 % of the instances move
+[[goal]]
+figure = "moved_instances_pct"
+value = "cells_moved * 100 / placed_cells"
+max = 2
