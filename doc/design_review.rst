@@ -7,7 +7,8 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Each row is a fault that was shown with a concrete
 failing case. The specification carries every fix. A second pass over the
 plan found four more cases in the clock-domain crossings and the register
-port, listed from row 10.
+port, listed from row 10. The edge stop of the revision ``rccb_eco`` was
+worked through the same way before its RTL, from row 14.
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +84,23 @@ port, listed from row 10.
      - medium
      - hreadyout is high in reset and when idle, and low only while a captured transfer to this slave waits for the synchronized reset.
      - register file unit bench, bench run ``hreset``
+   * - 14
+     - The guide step is known in the window stage, 13 cycles ahead of the weight. A flag that reaches the weight register one cycle early or late restarts the recursion at the neighbouring column, and row 0 or the last row would show it only at their steps.
+     - high
+     - The flag runs through 13 registers clocked with the smoother's column pipeline, and the specification names the column that restarts.
+     - ECO bench run ``edge`` (steps at k = 1 and 2 on rows 0 and H/2-1), smoother unit bench of ``rccb_eco``
+   * - 15
+     - A 6-bit threshold taken in guide units covers only 63 of the guide's 32,766 levels, so any real edge would restart.
+     - medium
+     - The threshold counts in steps of 512 guide levels, which spreads its 64 values over the whole guide range.
+     - ECO bench run ``edge`` (T = 0, 5 and 63, steps of 512 T and 512 T + 1)
+   * - 16
+     - EDGE written between two frames without COMMIT, or a fabric reset that clears it, would switch the stop inside a frame if EDGE reached the smoother directly.
+     - high
+     - EDGE crosses with the other settings, through the transfer register and the pixel shadow at a start of frame.
+     - ECO bench run ``edge`` (enable switched through COMMIT, hresetn in mid-frame, late acknowledge)
+   * - 17
+     - The ECO adds 14 hclk registers, and the hclk tree's leaves were built to the cells' fanout limit of 8, so there is no free leaf place near the register file for most of them.
+     - medium
+     - Five take the free leaf places, and nine hang on tree nets of the same polarity one level above the leaves, with no new clock buffer. Hold and setup of these registers are checked at sign-off.
+     - ``rccb_eco`` sign-off (clocks, slack), run record ``eco_1``
