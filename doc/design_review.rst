@@ -8,7 +8,8 @@ the design's own hazards. Each row is a fault that was shown with a concrete
 failing case. The specification carries every fix. A second pass over the
 plan found four more cases in the clock-domain crossings and the register
 port, listed from row 10. The edge stop of the revision ``rccb_eco`` was
-worked through the same way before its RTL, from row 14.
+worked through the same way, rows 14 to 16 before its RTL and row 17 when
+its layout was planned.
 
 .. list-table::
    :header-rows: 1
