@@ -13,8 +13,14 @@ include $(PROJECT_DIR)/eco/eco.mk
 
 all: place
 
-# the test command of the README, and what continuous integration runs
-test ci: unit bench eco-unit eco-bench place equivalence early floorplan-check floorplan-check-test gates-placed layout-targets-test views-scripts-test
+# The test command of the README, and what continuous integration runs. The
+# unit benches and the two sign-off benches of each revision run side by
+# side; the flow runs alone, because the stock flow's stages must not.
+test ci:
+	$(MAKE) --no-print-directory -j 4 unit eco-unit
+	$(MAKE) --no-print-directory -j 2 bench eco-bench
+	$(MAKE) --no-print-directory place equivalence early floorplan-check floorplan-check-test gates-placed \
+	  layout-targets-test views-scripts-test
 
 # lock, design and the testbench on the RTL, with mutants and coverage
 bench:
