@@ -20,3 +20,25 @@ rccb,setup_slack_ns,0.67392
 rccb,synth_cells,32084
 rccb,timed_endpoints,24435
 rccb,wire_length_um,2.37376e+06
+rccb_eco,bench_activity_end_ns,740502
+rccb_eco,bench_activity_start_ns,360
+rccb_eco,bench_cycles,85193
+rccb_eco,bench_latency_offset_max_cycles,24
+rccb_eco,bench_latency_offset_min_cycles,24
+rccb_eco,bench_out_pixels_per_cycle,2
+rccb_eco,cell_area_um2,719747
+rccb_eco,core_area_um2,3.75279e+06
+rccb_eco,die_area_um2,3.99729e+06
+rccb_eco,die_aspect_ratio,1.5784
+rccb_eco,excepted_endpoints,660
+rccb_eco,exceptions,14
+rccb_eco,hold_slack_ns,0.067672
+rccb_eco,latency_offset_spread_cycles,0
+rccb_eco,max_delays_ns,8
+rccb_eco,moved_instances_pct,0
+rccb_eco,period_ns,8.695
+rccb_eco,power_mw,66.3339
+rccb_eco,setup_slack_ns,0.675481
+rccb_eco,synth_cells,32277
+rccb_eco,timed_endpoints,24585
+rccb_eco,wire_length_um,2.40644e+06
