@@ -107,7 +107,10 @@ own delays. ``make views-test`` shows these checks failing on an empty
 abstract, on a fast model that is a copy of the slow one and on a model cut
 short, and the pin table and SPEF scripts failing on bad inputs.
 
-The base revision gave these times (late and early, in ns).
+The base revision's views of run ``full_6`` gave these times (late and
+early, in ns). In ``rccb_eco`` the pixel outputs are within 4 ps of them, and
+``ahb_hrdata[0]`` is 0.60 ns later at the slow corner (4.079 ns), because the
+read multiplexer has one more register.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +201,7 @@ VDD!, VDDARRAY! and VSS! pins.
 
 TopMetal2 is left to the chip. The chip's grid crosses the block on
 TopMetal2 and joins the straps by TopVia2, with no TopMetal1 of its own over
-the block. In sign-off the static IR drop inside the block was 0.50 mV
+the block. In sign-off (run ``full_6``) the static IR drop inside the block was 0.50 mV
 (0.04 %) with every TopMetal1 pin shape held at the supply, so a chip grid that reaches
 every strap keeps the block's share of the drop at that level.
 
@@ -236,7 +239,10 @@ timed against both, so the chip declares them asynchronous at the block.
      - 0.635 / 0.428 / 0.316 ns
 
 The insertion delays are the mean clock arrivals at the block's registers in
-the sign-off run of the base revision. The chip's clock tree allows for them
+the sign-off run ``full_6`` of the base revision. In ``rccb_eco`` the mean
+arrival of pix_clk is up to 2.4 ps later and that of hclk up to 14 ps later
+(0.649, 0.436 and 0.321 ns), with its 34 new registers on the existing
+tree. The chip's clock tree allows for them
 where the block's ports meet chip registers.
 
 ``pix_rst_n`` and ``hresetn`` are active low. Each is asserted
@@ -418,22 +424,45 @@ chains exist only in the netlist, and the RTL drives ``scan_out`` low.
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Clock
-     - Length in ``rccb`` (flops)
-   * - 0, 1, 2, 4, 5, 6
+     - ``rccb`` (flops)
+     - ``rccb_eco`` (flops)
+   * - 0
+     - pix_clk
+     - 657
+     - 657
+   * - 1
+     - pix_clk
+     - 657
+     - 662
+   * - 2
+     - pix_clk
+     - 657
+     - 663
+   * - 3
+     - pix_clk
+     - 658
+     - 664
+   * - 4
+     - pix_clk
+     - 657
+     - 660
+   * - 5, 6
      - pix_clk
      - 657 each
-   * - 3, 7
+     - 657 each
+   * - 7
      - pix_clk
-     - 658 each
+     - 658
+     - 658
    * - 8
      - hclk
      - 291
+     - 305
 
-The 5,549 flops of ``rccb`` are traced on the final netlist by the scan
-trace script. The ECO adds flops, so ``rccb_eco`` has its own lengths in its
-scan chain view.
+The 5,549 flops of ``rccb`` and the 5,583 of ``rccb_eco`` are traced on the
+final netlists of run ``full_6`` by the scan trace script.
 
 In shift mode both clocks run at 25 MHz with ``scan_en`` and ``test_mode``
 at 1, and the tester holds ``pix_rst_n`` and ``hresetn`` high. ``test_mode``
