@@ -14,6 +14,6 @@ full_5,35ea11a,sign-off (clean checkout),0.674,0.000,0.067,0.0519,0,2216242
 release_1,35ea11a,release sign-off (record row missing),0.674,0.000,0.067,0.0519,0,2216242
 eco_1,790ede1,functional ECO sign-off trial,0.675,0.000,0.068,,0,2220780
 full_6,5959eda,sign-off of rccb (clean checkout),0.674,0.000,0.067,0.0519,0,2216242
-full_6_eco,5959eda,sign-off of rccb_eco (clean checkout),0.675,0.000,0.068,,0,2220780
+full_6_eco,5959eda,sign-off of rccb_eco (clean checkout),0.675,0.000,0.068,,0,2220771
 release_2,5959eda,release sign-off of rccb,0.674,0.000,0.067,0.0519,0,2216242
-release_eco_1,5959eda,release sign-off of rccb_eco,0.675,0.000,0.068,,0,2220780
+release_eco_1,5959eda,release sign-off of rccb_eco,0.675,0.000,0.068,,0,2220771
