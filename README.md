@@ -12,7 +12,7 @@ ten RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs for 1,920-pixel lines.
 ![Routed layout: five SRAMs in each column at the west and east ends, the logic in the central area, pins in channels W2 and E2 and at the south edge](doc/images/routed.png)
 
 The picture is the routed base layout, drawn by `make picture-final`
-without the supply nets from run `full_4`, whose final DEF the release run
+without the supply nets from run `full_4`, whose final DEF run
 `full_6` rebuilt byte for byte; [doc/images/placed.png](doc/images/placed.png)
 is its global placement (`make picture`).
 
