@@ -125,8 +125,8 @@ checkout small, but a plain folder serves):
   target, pin table and SPEF scripts seen to fail on bad inputs.
 
 `.ci/run` checks and installs what these use and calls `make test`. A run
-from an empty `build/` in a fresh clone of commit `5959eda`, with an empty
-`HOME`, took 10.6 minutes on 15 cores.
+from an empty `build/` in a fresh clone with an empty `HOME` took 10.6
+minutes on 15 cores, on commit `5959eda` and again on `f826d7e`.
 
 `make signoff` builds the base from the same committed files to GDS, the
 ECO on its routed layout (`eco-src`, `eco-changes-test`, `eco-patch`,
@@ -173,7 +173,7 @@ the new registers excepted) and a goal of at most 2 % moved instances.
 | `make eco-equivalence` | the final netlist proved equal to the patched RTL |
 | `make eco-gates` | scan shift and four-state reset run on the final netlist, in `gates/` |
 | `make eco-changes-test` | the change list seen to fail on a wrong expected set |
-| `make eco-same-output` | with the stop disabled, the copy's pixel and register outputs equal the base's bit for bit (not in `make test`; run `regs` reads EDGE back and cannot match) |
+| `make eco-same-output` | with the stop disabled, the copy's pixel and register outputs against the base's, bit for bit (not in `make test`). On the build of run `full_6` they were the same in the nine runs workload, frames, sofrace, hreset, pixreset, knee, widths, markers and lateack (7 minutes); run `regs` reads EDGE back and cannot match |
 
 When the base's `tb/` moves under the bench patch, `eco/refresh_tb_patch.sh`
 merges the patch in again and writes it anew.
