@@ -63,9 +63,10 @@ aspect ratio.
 Every figure comes from run `full_6` on commit `5959eda` (reports in
 `build/signoff/full` and `build/signoff/eco`) unless its row names another
 run. Figures marked (est.) rest on an estimate that the run notes: power
-comes from a simulation without cell delays, the slow and fast RC are the
-nominal extraction times 1.12 and 0.88, and the SRAM's fast view is
-characterized at -55 C for the -40 C corner.
+comes from a simulation without cell delays; timing at the slow and fast
+corners uses the nominal extraction times 1.12 and 0.88, and at the fast
+corner the SRAM's view characterized at -55 C for -40 C; the IR drop takes
+every TopMetal1 pin as an ideal feed.
 
 | Target | Limit | `rccb` | `rccb_eco` |
 |---|---|---|---|
@@ -77,13 +78,13 @@ characterized at -55 C for the -40 C corner.
 | mutants caught, all and control (with the extra bench of probes) | 85 %, 70 % | 100 %, 100 % | 100 %, 100 % |
 | the same, design's bench alone (as at a release) | 85 %, 70 % | 96.7 %, 95.0 % | 96.7 %, 95.0 % |
 | line and branch coverage | at least 90 % | 100 %, 100 % | 100 %, 100 % |
-| setup, function mode, slow / typical / fast | met | +0.674 / +2.789 / +3.549 ns | +0.675 / +2.782 / +3.548 ns |
-| setup, shift mode, slow | met | +6.655 ns | +6.523 ns |
-| hold, worst of every mode and corner | met | +0.067 ns (fast) | +0.068 ns (fast) |
-| `smooth_loop` setup, slow / typical / fast | positive | +2.156 / +4.605 / +5.983 ns | +2.156 / +4.605 / +5.983 ns |
+| setup, function mode, slow / typical / fast (est.) | met | +0.674 / +2.789 / +3.549 ns | +0.675 / +2.782 / +3.548 ns |
+| setup, shift mode, slow (est.) | met | +6.655 ns | +6.523 ns |
+| hold, worst of every mode and corner (est.) | met | +0.067 ns (fast) | +0.068 ns (fast) |
+| `smooth_loop` setup, slow / typical / fast (est.) | positive | +2.156 / +4.605 / +5.983 ns | +2.156 / +4.605 / +5.983 ns |
 | `smooth_loop` slack at placement, slow | at least 1.0 ns | +2.25 ns (run `place_4`) | layout of the base |
-| clock skew, pix_clk, slow / typical / fast | reported | 0.298 / 0.166 / 0.099 ns | 0.298 / 0.163 / 0.097 ns |
-| clock skew, hclk, slow / typical / fast | reported | 0.015 / 0.015 / 0.016 ns | 0.164 / 0.107 / 0.075 ns |
+| clock skew, pix_clk, slow / typical / fast (est.) | reported | 0.298 / 0.166 / 0.099 ns | 0.298 / 0.163 / 0.097 ns |
+| clock skew, hclk, slow / typical / fast (est.) | reported | 0.015 / 0.015 / 0.016 ns | 0.164 / 0.107 / 0.075 ns |
 | clock insertion, pix_clk, slow (mean) | reported | 2.550 ns | 2.552 ns |
 | clock slew at register pins, typical | at most 150 ps | 68 ps | 107 ps |
 | starting utilization | 54 % | 54.0 % | the base's floorplan |
@@ -91,7 +92,7 @@ characterized at -55 C for the -40 C corner.
 | die area, aspect ratio (locked goals) | 3,997,000 to 3,997,600 um2, 1.55 to 1.65 | 3,997,292 um2, 1.578 | the same |
 | instances moved by the ECO | at most 2 % | | 0 of 45,094 (345 added, 41 removed, 0 resized) |
 | power, workload (est.) | reported | 66.1 mW | 66.3 mW |
-| static IR drop, fed at the TopMetal1 pins | at most 3 % | 0.04 % (0.50 mV) | 0.04 % (0.50 mV) |
+| static IR drop, fed at the TopMetal1 pins (est.) | at most 3 % | 0.04 % (0.50 mV) | 0.04 % (0.50 mV) |
 | router violations, antenna, DRC, LVS | none | 0, 0, 0 markers, clean (10 of 10) | 0, 0, 0 markers, clean (10 of 10) |
 | final netlist against synthesis and RTL (sign-off equiv, rtl) | equivalent | pass (rtl: 350 of 19,597 points by random runs) | pass (rtl: 355 of 19,699 points by random runs) |
 | final netlist against the RTL (`make equivalence`, `make eco-equivalence`) | equivalent | placed netlist EQUIVALENT | final netlist EQUIVALENT |
