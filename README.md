@@ -204,13 +204,17 @@ merges the patch in again and writes it anew.
 - The three mutants that survived earlier are caught: line count bit 10 by
   a 64 x 1,030 frame at the end of run `widths`, the smoother's clock enable
   and the line 1 case by the probes (see Open for the release).
+- The ECO: changed cones copied into the routed base, proved equal to the
+  patched RTL, every new register a scan flop in a chain of its clock, no
+  base instance moved, and the base's ports, pins, pin order, outline and
+  clock tree kept (frozen check).
 - Hand-off views of both revisions and the integration notes.
 
 ## Open
 
 - Nine of the 14 new hclk registers of the ECO hang on two hclk tree nets
   one level above the leaves (same polarity, no new buffer), because the
-  leaves near the register file were full at the cells' fanout limit of 8.
+  hclk leaves had only five free places under the cells' fanout limit of 8.
   The requirement of a leaf net is therefore met for 25 of the 34 new
   registers only. Their timing and the clock checks pass, but the hclk skew
   rose from 0.015 to 0.164 ns at the slow corner and the typical clock slew
