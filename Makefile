@@ -8,6 +8,7 @@ include $(PROJECT_DIR)/tests/unit/unit.mk
 include $(PROJECT_DIR)/tests/gates/gates.mk
 include $(PROJECT_DIR)/flow/views.mk
 include $(PROJECT_DIR)/eco/eco.mk
+include $(PROJECT_DIR)/flow/grade_fast.mk
 
 .PHONY: all test ci bench early signoff picture picture-final gates-placed
 

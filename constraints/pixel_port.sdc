@@ -9,5 +9,5 @@ set_output_delay {*}$pix_clk_outside -min 0.0 $pixel_outputs
 # pix_rst_n is asserted asynchronously and released through the pixel reset
 # synchronizer, so its paths are bounded but get no hold check
 set_input_delay {*}$pix_clk_outside 0.0 [get_ports pix_rst_n]
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports pix_rst_n]
+set_max_delay $crossing_max_delay -ignore_clock_latency -from [get_ports pix_rst_n]
 set_false_path -hold -from [get_ports pix_rst_n]

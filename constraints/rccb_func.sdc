@@ -1,5 +1,7 @@
 set pix_clk_period 8.695
 set hclk_period 20.0
+# bound on crossings and asynchronous inputs, below one pixel clock period
+set crossing_max_delay 8.0
 set constraints_dir [file dirname [file normalize [info script]]]
 
 source $constraints_dir/clocks.sdc

@@ -9,5 +9,5 @@ set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
 # hresetn is asserted asynchronously and released through the fabric reset
 # synchronizer, so its paths are bounded but get no hold check
 set_input_delay {*}$hclk_outside 0.0 [get_ports hresetn]
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports hresetn]
+set_max_delay $crossing_max_delay -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]

@@ -14,14 +14,25 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_MODEL = $(PLATFORM_DIR)/verilog/$(SRAM_NAME).v
 
+# The speed grade runs this same flow with its own build folder, layout
+# configuration, flow constraints and scripts (flow/grade_fast.mk).
+FLOW_CONFIG ?= $(PROJECT_DIR)/flow/config.mk
+# Scripts of the grade's own, by the stage that first reads them.
+GRADE_FLOORPLAN_SCRIPTS ?=
+GRADE_PLACE_SCRIPTS ?=
+GRADE_DETAIL_PLACE_SCRIPTS ?=
+GRADE_CTS_SCRIPTS ?=
+GRADE_GLOBAL_ROUTE_SCRIPTS ?=
+GRADE_ECO_SCRIPTS ?=
+
 RTL_SOURCES ?= $(PROJECT_DIR)/rtl/rccb_pkg.sv $(filter-out %/rccb_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 CONSTRAINTS = $(sort $(wildcard $(PROJECT_DIR)/constraints/*.sdc))
-FLOW_SDC = $(PROJECT_DIR)/constraints/rccb_flow.sdc
+FLOW_SDC ?= $(PROJECT_DIR)/constraints/rccb_flow.sdc
 FLOORPLAN_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk geometry.tcl floorplan.tcl scan_swap.tcl pins.tcl \
-  loop_region.tcl macro_place.tcl rows.tcl tracks.tcl fastroute.tcl pdn.tcl export.tcl)
-PLACE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk scan_stitch.tcl export.tcl report_place.tcl)
+  loop_region.tcl macro_place.tcl rows.tcl tracks.tcl fastroute.tcl pdn.tcl export.tcl) $(GRADE_FLOORPLAN_SCRIPTS)
+PLACE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk scan_stitch.tcl export.tcl report_place.tcl) $(GRADE_PLACE_SCRIPTS)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place equivalence floorplan-check floorplan-check-test FORCE
@@ -104,9 +115,9 @@ floorplan-check-test:
 ROUTE_CORES = 8
 LAYOUT_ORFS = $(ORFS) LAYER_PARASITICS_FILE=$(LAYOUT_PARASITICS)
 STAGE_REPORT = $(call run_layout_script,$(PROJECT_DIR)/flow/report_layout.tcl)
-DETAIL_PLACE_SCRIPTS = $(LAYOUT_PARASITICS) $(addprefix $(PROJECT_DIR)/flow/,config.mk sram_outputs.tcl place_repair.tcl export.tcl report_layout.tcl)
-CTS_SCRIPTS = $(LAYOUT_PARASITICS) $(addprefix $(PROJECT_DIR)/flow/,cts_detach.tcl cts_repair.tcl) $(FLOW_SDC)
-GLOBAL_ROUTE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,fastroute.tcl)
+DETAIL_PLACE_SCRIPTS = $(LAYOUT_PARASITICS) $(addprefix $(PROJECT_DIR)/flow/,config.mk sram_outputs.tcl place_repair.tcl export.tcl report_layout.tcl) $(GRADE_DETAIL_PLACE_SCRIPTS)
+CTS_SCRIPTS = $(LAYOUT_PARASITICS) $(addprefix $(PROJECT_DIR)/flow/,cts_detach.tcl cts_repair.tcl) $(FLOW_SDC) $(GRADE_CTS_SCRIPTS)
+GLOBAL_ROUTE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,fastroute.tcl) $(GRADE_GLOBAL_ROUTE_SCRIPTS)
 ROUTE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk)
 
 # $(1) stage database, $(2) DEF, $(3) SDC, $(4) parasitics, $(5) report
@@ -163,7 +174,7 @@ $(FLOW_WORK)/routed.def: $(FLOW_WORK)/route.sha256
 # timing ECO on the routed design, against extracted wires
 eco: $(FLOW_WORK)/eco.def
 
-ECO_SCRIPTS = $(LAYOUT_PARASITICS) $(PROJECT_DIR)/flow/eco_hold.tcl
+ECO_SCRIPTS = $(LAYOUT_PARASITICS) $(PROJECT_DIR)/flow/eco_hold.tcl $(GRADE_ECO_SCRIPTS)
 
 $(FLOW_WORK)/eco.sha256: $(FLOW_WORK)/routed.def FORCE
 	$(call update_checksums,$@,$(FLOW_WORK)/route.sha256 $(ECO_SCRIPTS))
