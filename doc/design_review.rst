@@ -9,7 +9,10 @@ failing case. The specification carries every fix. A second pass over the
 plan found four more cases in the clock-domain crossings and the register
 port, listed from row 10. The edge stop of the revision ``rccb_eco`` was
 worked through the same way, rows 14 to 16 before its RTL and row 17 when
-its layout was planned.
+its layout was planned. The speed grade ``rccb_fast`` at 135 MHz, rows 18 to
+25, was worked through from the timing of the base's flow rerun at the new
+period (run ``fast_1``), before the grade's own layout scripts were
+written.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +108,43 @@ its layout was planned.
      - medium
      - Five take the free leaf places, and nine hang on tree nets of the same polarity one level above the leaves, with no new clock buffer. Hold and setup of these registers are checked at sign-off.
      - ``rccb_eco`` sign-off (clocks, slack), run record ``eco_1``
+   * - 18
+     - At 7.407 ns the SRAM read has no room for skew: clock to read data 6.50 ns at the slow corner, 6.83 ns with the 5 % derate, the capture register's setup 0.32 ns (scan flip-flop) and 0.3 ns uncertainty give 7.407 - 0.3 - 6.83 - 0.32 = -0.04 ns with the SRAM and its capture registers clocked together, before any wire. The base's tree joins each SRAM two levels above the leaf of most of its capture registers; on run ``fast_1`` that left CD2 0.19 ns ahead of its least-served capture register, and the read missed by 0.007 ns at sign-off.
+     - high
+     - Each SRAM joins the tree at the first net, walking up from that leaf through buffers and pairs of inverters, that arrives at least 0.45 ns before the mean clock of its capture registers, measured at the slow corner once the tree is built, and that has a free place. With the lead L the read keeps about 0.95 L - 0.04 ns less the derate on the branches that the SRAM and the register do not share.
+     - ``rccb_fast`` sign-off (slack); the clock tree report (each SRAM's lead over its capture and launch registers)
+   * - 19
+     - The lead comes off the SRAM's input paths: address, data and enables are launched on the leaf clock and captured L earlier.
+     - low
+     - None needed: on run ``fast_1`` the least setup slack into an SRAM was 5.37 ns with leads of about 0.35 ns, so a lead of 0.6 ns leaves over 5 ns. Hold into the SRAMs, the fast corner's worst class (+0.084 ns on ``fast_1``), gains L.
+     - ``rccb_fast`` sign-off (slack, setup and hold at every corner)
+   * - 20
+     - The base's tree has repeaters every 151 um (the tree builder raised the 100 um asked), 32 to 38 levels and 2.52 to 2.59 ns of insertion delay. Two registers whose clocks part near the root, as an SRAM capture register in the west column and the low-resolution unit, lose 5 % each way on about 2.5 ns of branches, 0.25 ns.
+     - medium
+     - Repeaters every 300 um: on run ``fast_2`` the tree has 17 to 21 levels and 1.64 to 1.71 ns of insertion delay.
+     - clock tree report (insertion per clock), ``rccb_fast`` sign-off (clocks, slack)
+   * - 21
+     - The base's leaves carry up to the cells' fanout limit of 8: its hclk tree has 37 leaves, 32 of them full, and 5 free places, where the edge stop ECO needed 14.
+     - medium
+     - Leaves of six loads at most (sink clusters of 6), also after the SRAMs join the tree, so each leaf keeps two places.
+     - clock tree report (largest leaf load, free places per clock)
+   * - 22
+     - Port budgets and crossings at 7.407 ns: the pixel input keeps 7.407 - 3.5 - 0.3 = 3.607 ns, the pixel output 3.207 ns. The base's crossing bound of 8 ns is longer than the period, so a transfer copy could still change in the cycle before the acknowledge that loads it.
+     - high
+     - Every crossing and asynchronous input is bounded to 7.0 ns in both modes (the grade's limits); the AHB-Lite budgets are unchanged.
+     - ``rccb_fast`` sign-off (sdc, constrained, exceptions, slack)
+   * - 23
+     - The smoothing loop's placement target of 1.0 ns cannot hold: the base's placement gave the loop 2.25 ns at 8.695 ns, which is 0.96 ns at 7.407 ns.
+     - medium
+     - The grade's placement target for the loop is 0.5 ns: the base lost 0.09 ns between placement and sign-off, so 0.5 ns leaves the loop over 0.4 ns at sign-off. Run ``fast_1`` placed it at 1.16 ns.
+     - placement timing report (smooth_loop slack); ``rccb_fast`` sign-off (slack of the group smooth_loop at every corner)
+   * - 24
+     - The grade's insertion delay differs from the base's by about 0.9 ns. A chip tree balanced to the base's models would clock the grade's registers that much early against the chip's, which eats the ports' hold and setup budgets.
+     - high
+     - The grade's timing models are written from its own layout and carry its insertion delay per corner; the integration guide says that the chip balances to the grade it instantiates.
+     - ``make views`` (``rccb_fast`` models, read back and compared across corners)
+   * - 25
+     - The flow's extraction reads slack better than sign-off, whose slow corner takes 1.12 times the wire capacitance: +1.074 against +0.674 ns on the base, about 0.4 ns on paths with long wires.
+     - medium
+     - Setup is repaired to a margin of 0.2 ns after the tree, and the grade's routed ECO repairs setup against the flow's extraction scaled as sign-off scales it.
+     - ``rccb_fast`` sign-off (slack), run records ``fast_1`` to ``fast_3``

@@ -103,8 +103,11 @@ $(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_DIR)/inputs.sha256
 
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef
 
+# a grade may report utilization without a bound and compare its pins
+FLOORPLAN_CHECK_FLAGS ?=
+
 floorplan-check: $(FLOW_WORK)/placed.def
-	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $(PROJECT_DIR)/flow/config.mk $< $(PLATFORM_LEFS)
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $(FLOORPLAN_CHECK_FLAGS) $(FLOW_CONFIG) $< $(PLATFORM_LEFS)
 
 floorplan-check-test:
 	bash $(PROJECT_DIR)/tests/unit/check_floorplan_bad.sh

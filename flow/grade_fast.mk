@@ -9,7 +9,9 @@ FAST_VARIABLES = BUILD_DIR=$(FAST_BUILD_DIR) \
   FLOW_CONFIG=$(PROJECT_DIR)/flow/config_fast.mk \
   FLOW_SDC=$(PROJECT_DIR)/constraints/rccb_fast_flow.sdc \
   SIGNOFF_CONFIG=$(FAST_SIGNOFF_CONFIG) \
-  GRADE_FLOORPLAN_SCRIPTS="$(PROJECT_DIR)/flow/config_fast.mk"
+  GRADE_FLOORPLAN_SCRIPTS="$(PROJECT_DIR)/flow/config_fast.mk" \
+  GRADE_CTS_SCRIPTS="$(PROJECT_DIR)/flow/cts_repair_fast.tcl" \
+  FLOORPLAN_CHECK_FLAGS="--report-utilization --pins-from $(PROJECT_DIR)/build/flow/placed.def"
 
 fast-%:
 	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(FAST_VARIABLES) $*

@@ -1,6 +1,13 @@
 #!/usr/bin/env python3
-"""Usage: check_floorplan.py CONFIG_MK DEF LEF..."""
+"""Usage: check_floorplan.py [--report-utilization] [--pins-from DEF] CONFIG_MK DEF LEF...
 
+--report-utilization prints the utilization with no bound, for a grade whose
+netlist was synthesized at another period on the fixed outline;
+--pins-from DEF asks every pin to stand where that DEF has it, with the same
+layer and shape, for a grade that takes another's place in the chip.
+CONFIG_MK is read with the files that it includes."""
+
+import os
 import re
 import sys
 from collections import defaultdict
@@ -41,12 +48,32 @@ def fail(message):
 
 
 def read_settings(path):
+    """export lines of a make include, after those of the files it includes
+    from its own folder, so that a later setting wins"""
     settings = {}
     for line in open(path):
+        included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
+        if re.match(r"\s*-?include\s", line):
+            fail(f"{path}: cannot follow '{line.strip()}'")
+            continue
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
     return settings
+
+
+def pin_shapes(path):
+    """each signal pin's layer, shape and place in a DEF"""
+    _, found = sections(path)
+    shapes = {}
+    for words in found["PINS"]:
+        if "USE" in words and words[words.index("USE") + 1] in ("POWER", "GROUND"):
+            continue
+        shapes[words[1]] = " ".join(words[words.index("LAYER"):]) if "LAYER" in words else None
+    return shapes
 
 
 def read_lefs(paths):
@@ -112,6 +139,16 @@ def placement(words):
 
 
 def main(argv):
+    report_only = "--report-utilization" in argv
+    argv = [word for word in argv if word != "--report-utilization"]
+    pins_from = None
+    if "--pins-from" in argv:
+        at = argv.index("--pins-from")
+        if at + 1 >= len(argv):
+            print(__doc__)
+            return 2
+        pins_from = argv[at + 1]
+        argv = argv[:at] + argv[at + 2:]
     if len(argv) < 4:
         print(__doc__)
         return 2
@@ -162,7 +199,8 @@ def main(argv):
             width, height = sizes[master]
             cell_area += width * height
     utilization = 100.0 * cell_area / core_area
-    if not UTILIZATION_PCT[0] <= utilization <= UTILIZATION_PCT[1]:
+    print(f"utilization {utilization:.1f} %")
+    if not report_only and not UTILIZATION_PCT[0] <= utilization <= UTILIZATION_PCT[1]:
         fail(f"utilization {utilization:.1f} % lies outside {UTILIZATION_PCT} %")
 
     # SRAM columns and orientations
@@ -256,6 +294,15 @@ def main(argv):
                 fail(f"pin {name} at {x:.1f} {y:.1f} is not on the south edge between the SRAM columns")
         else:
             fail(f"pin {name} has no edge in the floorplan")
+
+    if pins_from is not None:
+        reference = pin_shapes(pins_from)
+        own = pin_shapes(argv[2])
+        if not reference:
+            fail(f"{pins_from} has no signal pins")
+        for name in sorted(set(reference) | set(own)):
+            if reference.get(name) != own.get(name):
+                fail(f"pin {name} differs from {pins_from}: {own.get(name)} against {reference.get(name)}")
 
     # supply grid: straps on its own layers, vias and their patches between them,
     # and no shape on TopMetal2

@@ -32,5 +32,22 @@ expect "FAIL scan chain 0 holds flops of ['hclk', 'pix_clk']"
 expect "FAIL scan chain 0 ends on the synchronizer stage"
 expect "FAIL 1 scan chains, the plan has 9"
 
+# a grade's configuration: settings read through its include, utilization
+# reported without a bound, pins compared with another layout's
+output=$(python3 "$root/scripts/check_floorplan.py" --report-utilization --pins-from "$root/tests/cases/pins_bad.def" \
+  "$root/tests/cases/floorplan_bad_grade.mk" "$root/tests/cases/floorplan_bad.def" "$lef/sg13g2_tech.lef" \
+  "$lef/sg13g2_stdcell.lef" "$lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef")
+status=$?
+echo "$output"
+if [ "$status" -eq 1 ]; then passed=$((passed + 1)); else echo "exit status $status, expected 1"; failed=$((failed + 1)); fi
+expect "floorplan_bad_grade.mk: cannot follow '-include"
+expect "FAIL pin in_valid differs from"
+expect "utilization 40.5 %"
+if grep -qF "FAIL MAX_ROUTING_LAYER" <<<"$output" || grep -qF "FAIL utilization" <<<"$output"; then
+  echo "the grade's own setting or the unbound utilization was not taken"; failed=$((failed + 1))
+else
+  passed=$((passed + 1))
+fi
+
 echo "check_floorplan_bad: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
