@@ -10,7 +10,7 @@ include $(PROJECT_DIR)/flow/views.mk
 include $(PROJECT_DIR)/eco/eco.mk
 include $(PROJECT_DIR)/flow/grade_fast.mk
 
-.PHONY: all test ci bench early signoff picture picture-final gates-placed
+.PHONY: all test ci bench early signoff release-fast picture picture-final gates-placed
 
 all: place
 
@@ -22,6 +22,7 @@ test ci:
 	$(MAKE) --no-print-directory -j 2 bench eco-bench
 	$(MAKE) --no-print-directory place equivalence early floorplan-check floorplan-check-test gates-placed \
 	  layout-targets-test views-scripts-test
+	$(MAKE) --no-print-directory fast-place fast-early fast-floorplan-check
 
 # lock, design and the testbench on the RTL, with mutants and coverage
 bench:
@@ -48,27 +49,47 @@ SIGNOFF_OUT = $(BUILD_DIR)/signoff/full
 # --record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
 
-# Both revisions from one command: the base's layout, then the ECO on it.
-# The two sign-off runs go side by side, each with its own log, and the
-# target fails if either fails.
+# All three from one command: the base's layout, then the ECO revision on it
+# and the speed grade beside it, each with its own checks; then the three
+# sign-off runs side by side, each with its own log. The target fails if any
+# part fails.
 SIGNOFF_ECO_CONFIG = signoff/rccb_eco.toml
 SIGNOFF_ECO_OUT = $(BUILD_DIR)/signoff/eco
+SIGNOFF_FAST_OUT = $(BUILD_DIR)/signoff/fast
+FAST_LAYOUT = $(BUILD_DIR)/fast/flow
+
+# $(1) name of the part, $(2) command; its log and exit status go to build/signoff
+define side_by_side
+	{ $(2) > $(BUILD_DIR)/signoff/$(1).log 2>&1; echo $$? > $(BUILD_DIR)/signoff/$(1).status; }
+endef
+side_by_side_passed = test "$$(cat $(BUILD_DIR)/signoff/$(1).status)" = 0
 
 signoff: $(FLOW_WORK)/final.def
 	$(MAKE) --no-print-directory scan-shift reset-x GATES_NETLIST=$(FLOW_WORK)/final.v
-	$(MAKE) --no-print-directory eco-src eco-changes-test eco-patch eco-equivalence eco-gates
 	mkdir -p $(BUILD_DIR)/signoff
-	{ signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(BUILD_DIR)/signoff/full.log 2>&1; \
-	  echo $$? > $(BUILD_DIR)/signoff/full.status; } & \
-	{ signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT) > $(BUILD_DIR)/signoff/eco.log 2>&1; \
-	  echo $$? > $(BUILD_DIR)/signoff/eco.status; } & \
+	$(call side_by_side,eco_layout,$(MAKE) --no-print-directory eco-src eco-changes-test eco-patch eco-equivalence eco-gates) & \
+	$(call side_by_side,fast_layout,$(MAKE) --no-print-directory fast-final fast-floorplan-check fast-clock-tree-report \
+	  fast-equivalence-final fast-scan-shift fast-reset-x) & \
 	wait
-	cat $(BUILD_DIR)/signoff/full.log $(BUILD_DIR)/signoff/eco.log
-	test "$$(cat $(BUILD_DIR)/signoff/full.status)" = 0 && test "$$(cat $(BUILD_DIR)/signoff/eco.status)" = 0
+	cat $(BUILD_DIR)/signoff/eco_layout.log $(BUILD_DIR)/signoff/fast_layout.log
+	$(call side_by_side_passed,eco_layout) && $(call side_by_side_passed,fast_layout)
+	$(call side_by_side,full,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)) & \
+	$(call side_by_side,eco,signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT)) & \
+	$(call side_by_side,fast,signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FAST_OUT)) & \
+	wait
+	cat $(BUILD_DIR)/signoff/full.log $(BUILD_DIR)/signoff/eco.log $(BUILD_DIR)/signoff/fast.log
+	$(call side_by_side_passed,full) && $(call side_by_side_passed,eco) && $(call side_by_side_passed,fast)
 	python3 $(PROJECT_DIR)/scripts/layout_targets.py $(FLOW_LOGS)/2_1_floorplan.log \
 	  $(SIGNOFF_OUT) $(BUILD_DIR)/signoff/layout_targets.txt
 	python3 $(PROJECT_DIR)/scripts/layout_targets.py $(FLOW_LOGS)/2_1_floorplan.log \
 	  $(SIGNOFF_ECO_OUT) $(BUILD_DIR)/signoff/layout_targets_eco.txt
+	python3 $(PROJECT_DIR)/scripts/layout_targets.py --grade --clock-tree $(FAST_LAYOUT)/clock_tree.txt \
+	  $(FAST_LAYOUT)/logs/ihp-sg13g2/$(DESIGN_NAME)/base/2_1_floorplan.log \
+	  $(SIGNOFF_FAST_OUT) $(BUILD_DIR)/signoff/layout_targets_fast.txt
+
+# the release bars on the speed grade's layout
+release-fast:
+	signoff run $(FAST_SIGNOFF_CONFIG) --release --out $(BUILD_DIR)/signoff/release_fast
 
 # picture of the routed layout; doc/images/routed.png is a copy of its output
 picture-final: $(FLOW_WORK)/final.def

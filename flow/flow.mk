@@ -36,7 +36,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
   WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place equivalence floorplan-check floorplan-check-test FORCE
-.PHONY: detail_place cts global_route route eco final
+.PHONY: detail_place cts global_route route eco final clock-tree-report equivalence-final
 
 FORCE:
 
@@ -205,3 +205,27 @@ $(FLOW_WORK)/final.def: $(FLOW_WORK)/eco.def
 	cp $(RESULTS)/6_final.def $@
 	cp $(RESULTS)/6_final.v $(FLOW_WORK)/final.v
 	cp $(RESULTS)/6_final.gds $(FLOW_WORK)/final.gds
+
+# clock tree figures of the final layout against its extracted wires: insertion
+# and skew per clock, leaf loads and free places, and each SRAM's lead
+CLOCK_TREE_REPORT = $(FLOW_WORK)/clock_tree.txt
+clock-tree-report: $(CLOCK_TREE_REPORT)
+
+$(CLOCK_TREE_REPORT): $(FLOW_WORK)/final.def $(PROJECT_DIR)/flow/report_clock_tree.tcl
+	STAGE_DB=$(RESULTS)/6_final.odb STAGE_SDC=$(RESULTS)/6_final.sdc STAGE_SPEF=$(FLOW_WORK)/eco_timing.spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_NAME=$(SRAM_NAME) LAYER_PARASITICS_FILE=$(LAYOUT_PARASITICS) STAGE_REPORT=$@.new \
+	  $(call run_layout_script,$(PROJECT_DIR)/flow/report_clock_tree.tcl) > $(FLOW_WORK)/clock_tree.log 2>&1 \
+	  || { tail -5 $(FLOW_WORK)/clock_tree.log; exit 1; }
+	mv $@.new $@
+
+# equivalence of the final netlist with the RTL
+equivalence-final: $(EQUIVALENCE_DIR)/final/passed
+
+$(EQUIVALENCE_DIR)/final/inputs.sha256: $(FLOW_WORK)/final.def FORCE
+	$(call update_checksums,$@,$(FLOW_WORK)/final.v $(RTL_SOURCES) $(EQUIVALENCE_JOB) $(TOOLS_DIR)/tools.mk)
+
+$(EQUIVALENCE_DIR)/final/passed: $(EQUIVALENCE_DIR)/final/inputs.sha256
+	rm -f $@
+	$(call check_equivalence,$(EQUIVALENCE_DIR)/final/job,$(FLOW_WORK)/final.v,$(RTL_SOURCES) $(SRAM_MODEL),$(SYNTH_DIR)/stages)
+	touch $@
+

@@ -1,5 +1,5 @@
 VIEWS_DIR = $(BUILD_DIR)/views
-REVISIONS = rccb rccb_eco
+REVISIONS = rccb rccb_eco rccb_fast
 
 # final layout and constraints of each revision
 view_flow_rccb = $(FLOW_WORK)
@@ -8,6 +8,13 @@ view_constraints_rccb = $(PROJECT_DIR)/constraints
 view_flow_rccb_eco = $(BUILD_DIR)/eco/flow
 view_results_rccb_eco = $(view_flow_rccb_eco)/results/ihp-sg13g2/$(DESIGN_NAME)/eco
 view_constraints_rccb_eco = $(PROJECT_DIR)/constraints
+view_flow_rccb_fast = $(BUILD_DIR)/fast/flow
+view_results_rccb_fast = $(view_flow_rccb_fast)/results/ihp-sg13g2/$(DESIGN_NAME)/base
+view_constraints_rccb_fast = $(PROJECT_DIR)/constraints
+# each mode's constraints: constraints/PREFIX_MODE.sdc
+view_modes_rccb = rccb
+view_modes_rccb_eco = rccb
+view_modes_rccb_fast = rccb_fast
 
 # Corners are named by the cells' views. The SRAM has no view at -40 C, so
 # its -55 C view stands in at the fast corner.
@@ -27,16 +34,19 @@ VIEW_MODES = func shift
 VIEW_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,views.mk views_extract.tcl views_sdc.tcl views_model.tcl views_check.tcl) \
   $(addprefix $(PROJECT_DIR)/scripts/,spef_scale.py pin_table.py scan_chains.py) $(CONSTRAINTS)
 
-.PHONY: views views-base views-eco views-test views-scripts-test
+.PHONY: views views-base views-eco views-fast views-test views-scripts-test
 
 views: $(foreach revision,$(REVISIONS),$(VIEWS_DIR)/$(revision)/checked)
 views-base: $(VIEWS_DIR)/rccb/checked
 views-eco: $(VIEWS_DIR)/rccb_eco/checked
+views-fast: $(VIEWS_DIR)/rccb_fast/checked
 
-# The ECO revision has no rule here: its views wait for its final layout.
+# The ECO revision and the speed grade have no rule here: their views wait
+# for their final layouts, which make signoff builds.
 view_inputs = $(view_flow_$(1))/final.def $(view_flow_$(1))/final.v $(view_flow_$(1))/final.gds $(view_results_$(1))/6_final.odb
 $(VIEWS_DIR)/rccb/checked: $(call view_inputs,rccb)
 $(VIEWS_DIR)/rccb_eco/checked: $(call view_inputs,rccb_eco)
+$(VIEWS_DIR)/rccb_fast/checked: $(call view_inputs,rccb_fast)
 
 # every view: $(1) folder, $(2) revision
 view_files = $(addprefix $(1)/,$(2).gds $(2).lef $(2).v $(2)_pins.csv $(2)_supply.csv $(2)_scan_chains.txt \
@@ -52,7 +62,7 @@ view_session = $(3) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_NAME=$(SRAM_NAME) \
 
 # $(1) revision, $(2) mode
 write_view_sdc = $(call view_session,views_sdc.tcl,$(VIEWS_DIR)/$(1)/work/sdc_$(2).log,\
-  VIEW_DB=$(view_results_$(1))/6_final.odb VIEW_MODE_SDC=$(view_constraints_$(1))/rccb_$(2).sdc \
+  VIEW_DB=$(view_results_$(1))/6_final.odb VIEW_MODE_SDC=$(view_constraints_$(1))/$(view_modes_$(1))_$(2).sdc \
   VIEW_SDC=$(VIEWS_DIR)/$(1)/sdc/$(1)_$(2).sdc \
   VIEW_SCENES="$(foreach corner,$(VIEW_CORNERS),$(corner) {$(call view_liberty,$(corner)) $(VIEWS_DIR)/$(1)/spef/$(1)_$(corner).spef})")
 

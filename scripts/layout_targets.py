@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold the layout to the floorplan targets that the sign-off command does not judge.
 
-usage: layout_targets.py FLOORPLAN_LOG SIGNOFF_OUT OUT
+usage: layout_targets.py [--grade] [--clock-tree REPORT] FLOORPLAN_LOG SIGNOFF_OUT OUT
 
 FLOORPLAN_LOG is the floorplan step's log (its effective utilization),
 SIGNOFF_OUT the folder of a sign-off run on the routed design: its
@@ -16,6 +16,14 @@ figure is missing or off target:
 - for each clock, mode and corner: insertion delay (mean and largest clock
   arrival at the registers) and skew (largest less smallest arrival),
   reported; every corner of every mode must have them.
+
+--grade is for a speed grade synthesized at another period on the fixed
+outline: its starting utilization is reported with no bound.
+--clock-tree REPORT adds the clock tree report of the routed layout (flow
+report_clock_tree.tcl): every SRAM clocked at least 0.45 ns ahead of the
+mean clock of its capture registers, and no leaf with more than six loads,
+so that two of the cells' eight places stay free; the free places are
+reported for each clock.
 """
 
 import glob
@@ -26,12 +34,24 @@ import sys
 
 START_UTILIZATION = (53.0, 55.0)
 RATIO = (1.55, 1.65)
+SRAM_LEAD_NS = 0.45
+LEAF_LOADS = 6
 
 
 def main():
-    if len(sys.argv) != 4:
+    args = sys.argv[1:]
+    grade = "--grade" in args
+    args = [arg for arg in args if arg != "--grade"]
+    clock_tree = None
+    if "--clock-tree" in args:
+        at = args.index("--clock-tree")
+        if at + 1 >= len(args):
+            sys.exit(__doc__)
+        clock_tree = args[at + 1]
+        del args[at:at + 2]
+    if len(args) != 3:
         sys.exit(__doc__)
-    log_path, signoff_out, out_path = sys.argv[1:]
+    log_path, signoff_out, out_path = args
     report_path = os.path.join(signoff_out, "report.json")
     failures = []
     figures = {}
@@ -72,7 +92,36 @@ def main():
             figures[f"clock_insertion_max_{key}_ns"] = max(values)
             figures[f"clock_skew_{key}_ns"] = max(values) - min(values)
 
-    if "start_utilization_pct" in figures:
+    if clock_tree is not None:
+        tree = {}
+        if os.path.exists(clock_tree):
+            for line in open(clock_tree):
+                words = line.split()
+                if len(words) != 2:
+                    failures.append(f"unread line in {clock_tree}: {line.strip()}")
+                    continue
+                tree[words[0]] = float(words[1])
+        else:
+            failures.append(f"no clock tree report {clock_tree}")
+        leads = {name: value for name, value in tree.items() if name.endswith("_lead_capture_ns")}
+        if len(leads) != 10:
+            failures.append(f"the clock tree report gives {len(leads)} SRAM leads, the design has 10 SRAMs")
+        for name, value in sorted(leads.items()):
+            figures[name] = value
+            if value < SRAM_LEAD_NS:
+                failures.append(f"{name} {value:.3f} ns is less than {SRAM_LEAD_NS} ns")
+        for clock in ("pix_clk", "hclk"):
+            for name in (f"{clock}_leaf_loads_max", f"{clock}_free_leaf_places", f"{clock}_leaf_nets"):
+                if name not in tree:
+                    failures.append(f"the clock tree report has no {name}")
+                else:
+                    figures[name] = tree[name]
+            if tree.get(f"{clock}_leaf_loads_max", LEAF_LOADS + 1) > LEAF_LOADS:
+                failures.append(f"a {clock} leaf carries more than {LEAF_LOADS} loads")
+
+    if "start_utilization_pct" in figures and grade:
+        pass
+    elif "start_utilization_pct" in figures:
         value = figures["start_utilization_pct"]
         if not START_UTILIZATION[0] <= value <= START_UTILIZATION[1]:
             failures.append(f"starting utilization {value:.1f} % lies outside {START_UTILIZATION}")

@@ -65,4 +65,13 @@ layout-targets-test:
 	grep -q "FAIL starting utilization" $(GATES_BUILD)/layout_targets_bad/run.log
 	grep -q "FAIL outline ratio" $(GATES_BUILD)/layout_targets_bad/run.log
 	grep -q "FAIL sign-off run has no timing" $(GATES_BUILD)/layout_targets_bad/run.log
-	@echo "layout target script fails on a bad outline and report, as it should"
+	! python3 $(PROJECT_DIR)/scripts/layout_targets.py --grade --clock-tree $(PROJECT_DIR)/tests/cases/clock_tree_bad.txt \
+	  $(PROJECT_DIR)/tests/cases/layout_targets_bad.log $(GATES_BUILD)/layout_targets_bad \
+	  $(GATES_BUILD)/layout_targets_bad/out_grade.txt > $(GATES_BUILD)/layout_targets_bad/run_grade.log
+	! grep -q "FAIL starting utilization" $(GATES_BUILD)/layout_targets_bad/run_grade.log
+	grep -q "FAIL u_sram_cd0_lead_capture_ns 0.300 ns is less than 0.45 ns" $(GATES_BUILD)/layout_targets_bad/run_grade.log
+	grep -q "FAIL the clock tree report gives 2 SRAM leads" $(GATES_BUILD)/layout_targets_bad/run_grade.log
+	grep -q "FAIL a pix_clk leaf carries more than 6 loads" $(GATES_BUILD)/layout_targets_bad/run_grade.log
+	grep -q "FAIL the clock tree report has no hclk_free_leaf_places" $(GATES_BUILD)/layout_targets_bad/run_grade.log
+	grep -q "FAIL unread line in .*clock_tree_bad.txt" $(GATES_BUILD)/layout_targets_bad/run_grade.log
+	@echo "layout target script fails on a bad outline, report and clock tree, as it should"
