@@ -146,5 +146,5 @@ written.
    * - 25
      - The flow's extraction reads slack better than sign-off, whose slow corner takes 1.12 times the wire capacitance: +1.074 against +0.674 ns on the base, about 0.4 ns on paths with long wires.
      - medium
-     - Setup is repaired to a margin of 0.2 ns after the tree, and the grade's routed ECO repairs setup against the flow's extraction scaled as sign-off scales it.
-     - ``rccb_fast`` sign-off (slack), run records ``fast_1`` to ``fast_3``
+     - Setup is repaired to a margin of 0.2 ns after the tree. On run ``fast_2`` the flow's extraction read +0.180 ns after the routed ECO and sign-off +0.169 ns, since the worst paths there have short wires; a setup repair in the routed ECO against the extraction scaled as sign-off scales it was kept in reserve and not needed.
+     - ``rccb_fast`` sign-off (slack), run records ``fast_1`` and ``fast_2``

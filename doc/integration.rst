@@ -7,23 +7,30 @@ Signal pins lie on the west, south and east edges on Metal2 and Metal3, and
 the supplies are TopMetal1 straps across the core. The block uses Metal1 to
 TopMetal1 and leaves TopMetal2 to the chip.
 
-There are two revisions. The base revision ``rccb`` is the signed-off block.
-The revision ``rccb_eco`` adds the edge stop to the chroma smoother. Both
-have the ports of the *RCCB engine interface*, and in both the module, the
-abstract macro and the timing model cell are named ``rccb``. Each
-revision's views are written from its own final layout, so its own pin
-table, abstract and models are the ones to use.
+There are two revisions and a speed grade. The base revision ``rccb`` is
+the signed-off block at 115 MHz. The revision ``rccb_eco`` adds the edge
+stop to the chroma smoother. The speed grade ``rccb_fast`` is the base's
+function on the base's outline, pins and supply straps with the pixel clock
+at 135 MHz (section Speed grade below). All three have the ports of the
+*RCCB engine interface*, and in each the module, the abstract macro and the
+timing model cell are named ``rccb``. Each one's views are written from its
+own final layout, so its own pin table, abstract and models are the ones to
+use.
 
 Views
 =====
 
-``make views`` writes the views of both revisions, ``make views-base`` those
-of ``rccb`` and ``make views-eco`` those of ``rccb_eco``. They are placed in
-``build/views/rccb/`` and ``build/views/rccb_eco/``, which are not kept under
-version control. The base views take about a minute and a half. The ECO
-views are made from ``build/eco/flow/`` (``final.def``, ``final.v``,
-``final.gds`` and ``results/ihp-sg13g2/rccb/eco/6_final.odb``), and the
-target fails while that layout is missing.
+``make views`` writes the views of all three, ``make views-base`` those of
+``rccb``, ``make views-eco`` those of ``rccb_eco`` and ``make views-fast``
+those of ``rccb_fast``. They are placed in ``build/views/rccb/``,
+``build/views/rccb_eco/`` and ``build/views/rccb_fast/``, which are not kept
+under version control. The base views take about a minute and a half. The
+ECO views are made from ``build/eco/flow/`` (``final.def``, ``final.v``,
+``final.gds`` and ``results/ihp-sg13g2/rccb/eco/6_final.odb``) and the speed
+grade's from ``build/fast/flow/`` (``results/ihp-sg13g2/rccb/base/`` for the
+database), which ``make signoff`` builds; each target fails while its layout
+is missing. The speed grade's constraint views come from its own modes'
+constraints, at its own period.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +153,43 @@ read multiplexer has one more register.
      - 1.828, 0.849
      - 1.182, 0.566
 
+The speed grade's views, written from the layout of sign-off run
+``fast_full``, gave these times (late and early, in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - out_valid
+     - pix_clk
+     - 2.432, 2.410
+     - 1.493, 1.482
+     - 0.974, 0.969
+   * - out_r0[0]
+     - pix_clk
+     - 2.616, 2.567
+     - 1.588, 1.554
+     - 1.022, 1.006
+   * - out_b1[11]
+     - pix_clk
+     - 2.708, 2.640
+     - 1.644, 1.596
+     - 1.056, 1.034
+   * - ahb_hrdata[0]
+     - hclk
+     - 3.611, 1.337
+     - 2.126, 0.823
+     - 1.335, 0.537
+   * - ahb_hreadyout
+     - hclk
+     - 2.478, 1.425
+     - 1.527, 0.881
+     - 0.981, 0.573
+
 The times include the block's clock tree, which the models carry inside
 their arcs, so the models are timed with propagated clocks. With an ideal
 clock the timer takes the tree delay off again, 2.7 ns of pix_clk at the
@@ -245,6 +289,13 @@ arrival of pix_clk is up to 2.4 ps later and that of hclk up to 14 ps later
 tree. The chip's clock tree allows for them
 where the block's ports meet chip registers.
 
+The speed grade's tree is shallower (section Speed grade): its mean
+insertion delays in sign-off run ``fast_full`` are 1.803 / 1.139 / 0.773 ns
+for pix_clk and 0.594 / 0.384 / 0.269 ns for hclk, so a chip tree balanced
+to the base would clock the grade's registers about 0.75 ns early at the
+slow corner. The chip balances to the grade that it instantiates, from that
+grade's own timing models.
+
 ``pix_rst_n`` and ``hresetn`` are active low. Each is asserted
 asynchronously and released through a two-stage synchronizer in its own
 domain, and each domain's synchronized reset is synchronized again into the
@@ -339,6 +390,35 @@ constant and have no arcs in the models.
 The models give each input's capacitance with its wire inside the block.
 At the slow corner in_valid, in_sof, in_sol and in_eol present about 0.2 pF
 and test_mode 0.15 pF, while most other inputs present 0.01 to 0.04 pF.
+
+Speed grade
+===========
+
+``rccb_fast`` takes the base's place in the chip without change to the
+floorplan or the power grid. Its outline, signal pins (layer, shape, place
+and order) and TopMetal1 supply straps are those of ``rccb``: the floorplan
+check compares every pin with the base's layout, sign-off's frozen check
+compares ports, pins, pin order, outline and the TopMetal1 shapes with the
+base's final layout, and the pin and supply tables of the two grades' views
+are equal file for file.
+
+What the chip changes when it swaps one grade for the other:
+
+* the abstract, netlist, GDS, timing models and parasitics, each from the
+  grade's own views;
+* the pixel clock: 7.407 ns in function mode for ``rccb_fast``; hclk stays at
+  20 ns and both clocks at 40 ns in scan shift;
+* the clock tree's balance, to the grade's own insertion delay (section
+  Clocks and resets);
+* the bound on paths between the two clocks: ``rccb_fast`` bounds every
+  crossing and every path from ``pix_rst_n`` and ``hresetn`` to 7.0 ns, below
+  its pixel period.
+
+The port delays are the same in ns: pixel input 3.5 ns, pixel output 3.9 ns,
+AHB-Lite 9 ns in and 10 ns out. At 7.407 ns they leave 3.607 ns inside the
+block for the pixel inputs and 3.207 ns for the outputs (specification,
+section Speed grade). Latency stays ``5 P + 24`` cycles, shorter in time by
+the ratio of the periods.
 
 Latency and the statistics path
 ===============================

@@ -571,3 +571,81 @@ span. Signals use Metal1 to Metal5. The power grid has Metal1 rails, Metal5
 straps across the core and over every SRAM (reaching its Metal4 VDD!,
 VDDARRAY! and VSS! pins) and TopMetal1 straps, which are the block's supply
 pins. TopMetal2 is left to the chip. Static IR drop is at most 3% on each rail.
+
+Speed grade
+===========
+
+The speed grade ``rccb_fast`` runs the pixel clock at 135 MHz, 7.407 ns at
+the slow corner (1.08 V, 125 C), which carries 270 Mpixel/s: with the blanking of
+the 60 frames/s part, 1.917 million cycles a frame (section Sizes and
+margins), a 1,920 x 1,536 frame takes 14.2 ms, about 70 frames/s; with the
+minimum blanking alone, ``(1536 + 6)`` lines of ``960 + 32`` cycles, it takes
+11.3 ms. It is the same function on the same frozen RTL,
+checked by the same testbench at the shorter period.
+
+What stays the same: the outline, the pins, their layers, shapes and order,
+the TopMetal1 supply straps and the rest of the power grid, the SRAM slots of
+section Floorplan, the fabric clock at 50 MHz, scan shift at 25 MHz, the
+uncertainties, the 5 % derates, the port delays of section Clocking, Metal1
+to Metal5 for signals and a static drop of at most 3 %. A chip takes either
+grade into the same place and grid without change.
+
+What differs:
+
+* The netlist is synthesized at 7.407 ns and laid out by the grade's own
+  flow; the loop registers keep their 5.0 ns bound in synthesis.
+* Every crossing between the clocks and every path from an asynchronous
+  reset input is bounded to 7.0 ns, below one pixel clock period, in both
+  modes.
+* The clock tree has repeaters every 300 um rather than 151, and leaves of
+  at most six loads, so that two of the cells' eight places stay free on
+  each leaf for a later change.
+* Each SRAM is clocked at a designed lead over its capture registers: it
+  joins the tree at the first net above the leaf of most of its capture
+  registers that arrives at least 0.45 ns before their mean clock at the
+  slow corner, through buffers or pairs of inverters.
+* The clock insertion delay differs from the base's; the timing models of
+  each grade carry its own.
+
+The timing budget of the speed grade at the slow corner, with 5 % derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - SRAM read into its capture register
+     - 7.407 - 0.3 - 6.5 x 1.05 - 0.32 (setup) = -0.04 ns at zero skew; the SRAM's clock lead of at least 0.45 ns leaves about 0.39 ns less the derate on unshared clock branches
+   * - register into an SRAM input
+     - 7.407 - 0.3 less the lead and the SRAM's setup: over 5 ns
+   * - pixel input to the input register
+     - 7.407 - 3.5 - 0.3 = 3.607 ns
+   * - output register to pixel output
+     - 7.407 - 3.9 - 0.3 = 3.207 ns
+   * - AHB-Lite input, output
+     - 20 - 9 - 0.6 = 10.4 ns, 20 - 10 - 0.6 = 9.4 ns
+   * - smoothing loop (path group smooth_loop) at placement
+     - at least 0.5 ns of slack
+   * - clock crossings and reset inputs
+     - 7.0 ns maximum delay
+
+The loop's placement target is the grade's own: the base's 1.0 ns would be
+0.96 ns at the base's placement, and the base lost 0.09 ns between placement
+and sign-off, so 0.5 ns leaves the loop over 0.4 ns at sign-off.
+
+Mean clock insertion delay at the block's registers, slow / typical / fast,
+from sign-off run ``fast_full`` of the grade against run ``full_6`` of the
+base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - rccb
+     - rccb_fast
+   * - pix_clk
+     - 2.550 / 1.591 / 1.065 ns
+     - 1.803 / 1.139 / 0.773 ns
+   * - hclk
+     - 0.635 / 0.428 / 0.316 ns
+     - 0.594 / 0.384 / 0.269 ns

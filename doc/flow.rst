@@ -1,0 +1,131 @@
+Build, checks and sign-off
+##########################
+
+This document lists what each make target of the project builds and checks.
+The README gives the results and the test command.
+
+Test command
+============
+
+::
+
+    make test
+
+It runs, into ``build/`` (a link to a folder outside the checkout keeps the
+checkout small, but a plain folder serves):
+
+- ``make unit`` and ``make eco-unit``: ten unit benches in Verilator on each
+  revision, among them the smoothing loop against its original form;
+- ``make bench`` and ``make eco-bench``: ``signoff run`` on lock, design, bench,
+  mutants and coverage for each revision, with the extra bench of probes;
+- ``make place``: synthesis, floorplan, scan swap, macro placement, supply
+  grid, global placement and scan stitching of the base; the flow stops on
+  an unconstrained endpoint, a constraint that matches nothing, an illegal
+  macro or an unconnected supply;
+- ``make equivalence``: the placed netlist proved equal to the RTL;
+- ``make early``: ``signoff run --early`` on the placed DEF;
+- ``make floorplan-check`` and ``make floorplan-check-test``: the placed design
+  and the flow's settings held to the floorplan and scan targets, and the
+  same check seen to fail on a bad DEF and settings;
+- ``make gates-placed``: the scan chains traced and shifted, and the
+  four-state reset run, on the placed netlist and on broken copies that must
+  fail;
+- ``make layout-targets-test`` and ``make views-scripts-test``: the layout
+  target, pin table and SPEF scripts seen to fail on bad inputs;
+- ``make fast-place fast-early fast-floorplan-check``: the speed grade's
+  synthesis at 7.407 ns and its flow through global placement, ``signoff run
+  --early`` on its placed DEF, and its floorplan check against the base's
+  pins.
+
+``.ci/run`` checks and installs what these use and calls ``make test``.
+
+``make signoff`` builds the base from the same committed files to GDS, the
+ECO on its routed layout (``eco-src``, ``eco-changes-test``, ``eco-patch``,
+``eco-equivalence``, ``eco-gates``) and the speed grade (below), runs the
+scan shift and the four-state reset run on every final netlist, the three
+sign-off runs side by side, and ``scripts/layout_targets.py`` for the targets
+that the command does not judge (utilization, outline ratio, clock skew and
+insertion delay at every corner). Most of its time is the DRC deck.
+``make signoff SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``.
+
+``make views`` writes the hand-off views of all three into
+``build/views/`` (GDS, abstract LEF, Liberty at three corners each from a
+session of its own, netlist, SPEF per corner, SDC per mode, pin order);
+``make views-test`` shows their checks failing on bad views.
+
+
+Speed grade
+===========
+
+``make fast-TARGET`` runs any target of the flow for the speed grade
+``rccb_fast`` in ``build/fast/`` with its own layout configuration
+(``flow/config_fast.mk``), constraints (``constraints/rccb_fast_*.sdc``),
+clock tree script (``flow/cts_repair_fast.tcl``) and sign-off configuration
+(``signoff/rccb_fast.toml``): for example ``make fast-place``,
+``make fast-final``, ``make fast-early`` or ``make fast-floorplan-check``.
+The grade's floorplan check reports its starting utilization without a
+bound and compares every pin with the base's placed layout.
+``make fast-clock-tree-report`` writes ``build/fast/flow/clock_tree.txt``
+(insertion and skew per clock, leaf loads and free places, each SRAM's lead
+over its capture and launch registers), and ``make fast-equivalence-final``
+proves the grade's final netlist equal to the RTL.
+
+``make signoff`` builds all three layouts, the ECO's and the grade's side by
+side after the base's, runs each one's own checks (scan shift and the
+four-state reset run on every final netlist, the ECO's change list and
+equivalence, the grade's floorplan check, clock tree report and final
+equivalence), then the three sign-off runs side by side with a log each in
+``build/signoff/`` (``full.log``, ``eco.log``, ``fast.log``), and the layout
+targets of each (``layout_targets*.txt``; for the grade with its SRAM leads
+and leaf loads). ``make release-fast`` runs the release bars on the grade.
+
+
+The ECO
+=======
+
+The edge stop is specified in the specification, section Edge stop. Its
+RTL change is ``eco/rtl.patch`` and its bench change ``eco/tb.patch``; the base
+files stay as they are, so ``make`` still rebuilds the base. ``make eco-src``
+applies both, with no fuzz and no reject, to a copy in ``build/eco/src/``,
+which ``eco/design.json`` names.
+
+The layout change is a script on the base's routed database. The patched
+RTL is synthesized; ``scripts/eco_changes.py`` finds the new registers and
+the changed cones (34 registers, the 11 weight bits and 7 read data bits)
+and checks them against ``eco/expected_changes.txt``; ``flow/eco_patch.tcl``
+copies those cones into the database, reusing a base net only where its
+structure matches or an SMT proof says it is equal, sweeps dead gates,
+clocks each new register from an existing net of its clock, inserts it into
+a scan chain of that clock, legalizes the new cells with every base cell
+locked and routes the changed nets; ``flow/eco_repair.tcl`` repairs the
+changed paths. Moved instances are counted by name and place against the
+base database. ``signoff/rccb_eco.toml`` carries a ``[frozen]`` table on the
+base's final DEF (ports, pin shapes, pin order, outline, clock tree, with
+the new registers excepted) and a goal of at most 2 % moved instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result under ``build/eco/``
+   * - ``make eco-src``
+     - the patched copy of ``rtl/``, ``tb/``, ``tests/unit/`` and ``tests/cases/`` in ``src/``
+   * - ``make eco-synth``
+     - the patched RTL's netlist in ``synth/``
+   * - ``make eco-changes``
+     - ``changes.txt``, checked against ``eco/expected_changes.txt``, and ``patch.tcl``
+   * - ``make eco-patch``
+     - the patch on the base's ``6_final.odb``, its repair, and ``flow/final.def``, ``final.v``, ``final.gds``
+   * - ``make eco-equivalence``
+     - the final netlist proved equal to the patched RTL
+   * - ``make eco-gates``
+     - scan shift and four-state reset run on the final netlist, in ``gates/``
+   * - ``make eco-changes-test``
+     - the change list seen to fail on a wrong expected set
+   * - ``make eco-same-output``
+     - with the stop disabled, the copy's pixel and register outputs against the base's, bit for bit (not in ``make test``). On the build of run ``full_6`` they were the same in the nine runs workload, frames, sofrace, hreset, pixreset, knee, widths, markers and lateack (7 minutes); run ``regs`` reads EDGE back and cannot match
+
+
+When the base's ``tb/`` moves under the bench patch, ``eco/refresh_tb_patch.sh``
+merges the patch in again and writes it anew.
+
