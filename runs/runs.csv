@@ -19,3 +19,4 @@ release_2,5959eda,release sign-off of rccb,0.674,0.000,0.067,0.0519,0,2216242
 release_eco_1,5959eda,release sign-off of rccb_eco,0.675,0.000,0.068,,0,2220771
 fast_1,dc2818a,sign-off slack of rccb_fast (slack clocks electrical),-0.007,-0.009,0.084,,,2215754
 fast_2,ebfd22e,sign-off slack of rccb_fast (slack clocks electrical),0.169,0.000,0.075,,,2203910
+fast_full,ebfd22e,sign-off of rccb_fast (layout of fast_2; record written),0.169,0.000,0.075,,0,2203910

@@ -42,3 +42,24 @@ rccb_eco,setup_slack_ns,0.675481
 rccb_eco,synth_cells,32277
 rccb_eco,timed_endpoints,24585
 rccb_eco,wire_length_um,2.40644e+06
+rccb_fast,bench_activity_end_ns,630863
+rccb_fast,bench_activity_start_ns,360
+rccb_fast,bench_cycles,85200
+rccb_fast,bench_latency_offset_max_cycles,24
+rccb_fast,bench_latency_offset_min_cycles,24
+rccb_fast,bench_out_pixels_per_cycle,2
+rccb_fast,cell_area_um2,702886
+rccb_fast,core_area_um2,3.75279e+06
+rccb_fast,die_area_um2,3.99729e+06
+rccb_fast,die_aspect_ratio,1.5784
+rccb_fast,excepted_endpoints,632
+rccb_fast,exceptions,14
+rccb_fast,hold_slack_ns,0.075059
+rccb_fast,latency_offset_spread_cycles,0
+rccb_fast,max_delays_ns,7
+rccb_fast,period_ns,7.407
+rccb_fast,power_mw,76.7411
+rccb_fast,setup_slack_ns,0.169139
+rccb_fast,synth_cells,32168
+rccb_fast,timed_endpoints,24435
+rccb_fast,wire_length_um,2.35832e+06
