@@ -20,3 +20,7 @@ release_eco_1,5959eda,release sign-off of rccb_eco,0.675,0.000,0.068,,0,2220771
 fast_1,dc2818a,sign-off slack of rccb_fast (slack clocks electrical),-0.007,-0.009,0.084,,,2215754
 fast_2,ebfd22e,sign-off slack of rccb_fast (slack clocks electrical),0.169,0.000,0.075,,,2203910
 fast_full,ebfd22e,sign-off of rccb_fast (layout of fast_2; record written),0.169,0.000,0.075,,0,2203910
+release_fast_1,d19f5c4,release sign-off of rccb_fast (development build),0.169,0.000,0.075,,0,2203910
+full_7,d19f5c4,sign-off of rccb (clean checkout),0.674,0.000,0.067,,0,2216242
+full_7_eco,d19f5c4,sign-off of rccb_eco (clean checkout),0.675,0.000,0.068,,0,2220771
+full_7_fast,d19f5c4,sign-off of rccb_fast (clean checkout),0.169,0.000,0.075,,0,2203910

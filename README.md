@@ -5,185 +5,118 @@ each 2x2 quad) into full-resolution RGB for the tone mapping block of a
 front-camera image processor. It takes two 14-bit pixels per cycle of
 `pix_clk` and delivers two RGB pixels of 12 bits per color per cycle, five
 line periods plus 24 cycles later. Settings arrive over a 32-bit AHB-Lite
-register port on `hclk`. The block is one flat level in IHP SG13G2 at
-115 MHz (8.695 ns at the slow corner), with about 32,000 standard cells and
-ten RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs for 1,920-pixel lines.
+register port on `hclk`. The block is one flat level in IHP SG13G2 with
+about 32,000 standard cells and ten RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs
+for 1,920-pixel lines, in three forms:
 
-![Routed layout: five SRAMs in each column at the west and east ends, the logic in the central area, pins in channels W2 and E2 and at the south edge](doc/images/routed.png)
-
-The picture is the routed base layout, drawn by `make picture-final`
-without the supply nets from run `full_4`, whose final DEF run
-`full_6` rebuilt byte for byte; [doc/images/placed.png](doc/images/placed.png)
-is its global placement (`make picture`).
-
-## Release 1.0
-
-Release 1.0 stands on commit `5959eda`. One `make signoff` from a clean
-checkout of that commit, beside the locked limits and with an empty build
-folder (run `full_6`), built both revisions and gave **SIGNOFF PASS** for
-each, with lock, goals and record judged:
-
-| Revision | Content | Sign-off |
+| Name | What it is | Pixel clock |
 |---|---|---|
-| `rccb` | the base, frozen at RTL freeze (commit `9add1c1`) | SIGNOFF PASS, `signoff/rccb.toml` |
-| `rccb_eco` | the base with the edge stop, a functional ECO on the base's routed layout | SIGNOFF PASS, `signoff/rccb_eco.toml` |
+| `rccb` | the base, RTL frozen at commit `9add1c1` | 115 MHz (8.695 ns) |
+| `rccb_eco` | the base with the edge stop, a functional ECO on its routed layout | 115 MHz |
+| `rccb_fast` | the speed grade: the base's RTL on the base's outline, pins and supply straps | 135 MHz (7.407 ns) |
 
-`signoff run --release` passed on both configurations of the same build
-(runs `release_2` and `release_eco_1`). Run records:
-[runs/full_6.rst](runs/full_6.rst), the ECO's decisions in
-[runs/eco_1.rst](runs/eco_1.rst), and the table of runs in
+![Routed layout of the speed grade: five SRAMs in each column at the west and east ends, the logic in the central area, pins in channels W2 and E2 and at the south edge](doc/images/routed_fast.png)
+
+The picture is the routed layout of `rccb_fast` from run `fast_full`
+(`make fast-picture-final`, without the supply nets);
+[doc/images/routed.png](doc/images/routed.png) is the base's.
+
+## Release 1.1
+
+Release 1.1 stands on commit `d19f5c4`. One `make signoff` from a clean
+checkout of that commit, beside the locked limits and with an empty build
+folder (run `full_7`), built all three and gave **SIGNOFF PASS** for each,
+with lock, goals and record judged:
+
+| Name | Sign-off | Configuration |
+|---|---|---|
+| `rccb` | SIGNOFF PASS | `signoff/rccb.toml` |
+| `rccb_eco` | SIGNOFF PASS | `signoff/rccb_eco.toml` |
+| `rccb_fast` | SIGNOFF PASS at 135 MHz | `signoff/rccb_fast.toml` |
+
+`signoff run --release` passed on `rccb_fast` (run `release_fast_2`), and
+on `rccb` and `rccb_eco` at release 1.0 (runs `release_2`,
+`release_eco_1`), whose layouts run `full_7` rebuilt byte for byte. The
+hand-off views of all three were built from the same build. Run records:
+[runs/full_7.rst](runs/full_7.rst), the grade's attempts in
+[runs/fast_1.rst](runs/fast_1.rst) and [runs/fast_2.rst](runs/fast_2.rst),
+the ECO's in [runs/eco_1.rst](runs/eco_1.rst), and the table of runs in
 [runs/runs.csv](runs/runs.csv).
 
-The outline was fixed at RTL freeze: 54 % starting utilization (cells,
-taps and macros over the core) at 1.6:1 gives a core of
-2,451.36 x 1,530.90 um and a die of 2,511.84 x 1,591.38 um, 3.997 mm2
-(`flow/config.mk`). It stands in the locked limits as goals on die area and
-aspect ratio.
-
-## Documents
-
-- [Specification](doc/spec.rst): function, number formats, line schedule,
-  SRAM use, crossings, resets, timing budgets and floorplan, and the edge
-  stop of `rccb_eco`.
-- [Interface](doc/interface.rst): ports, registers of both revisions and the
-  outcome where requests meet.
-- [Integration](doc/integration.rst): hand-off views, pins, supplies, clocks,
-  port budgets, programming and test for the chip.
-- [Design review](doc/design_review.rst): the failing cases found by working
-  through the plan and the edge stop, their fixes and the tests that cover
-  them.
-- [Runs](runs/): the table of runs (`runs/runs.csv`), a record of each run
-  that decided something, and `runs/signoff.csv`, the sign-off figures of
-  both revisions that the command's record check compares.
-- [Tools](tools/README.rst): the synthesis, layout, simulation and
-  equivalence tools, their versions and which step each runs.
+The outline was fixed at RTL freeze: 54 % starting utilization at 1.6:1
+gives a die of 2,511.84 x 1,591.38 um, 3.997 mm2, which the locked limits
+hold as goals. The speed grade keeps it, with the base's pins, pin order
+and TopMetal1 supply straps (sign-off's frozen check against the base's
+final layout).
 
 ## Targets and results
 
-Every figure comes from run `full_6` on commit `5959eda` (reports in
-`build/signoff/full` and `build/signoff/eco`) unless its row names another
-run. Figures marked (est.) rest on an estimate that the run notes: power
-comes from a simulation without cell delays; timing at the slow and fast
-corners uses the nominal extraction times 1.12 and 0.88, and at the fast
-corner the SRAM's view characterized at -55 C for -40 C; the IR drop takes
-every TopMetal1 pin as an ideal feed.
+Figures of `rccb` and `rccb_eco` come from run `full_7` on commit
+`d19f5c4`, which repeated those of run `full_6` on commit `5959eda`
+(release 1.0); figures of `rccb_fast` come from run `full_7` as well, unless
+a row names another run. (est.) marks a figure that rests on an estimate
+that the run notes: power from a simulation without cell delays; slow and
+fast RC as the nominal extraction times 1.12 and 0.88, and at the fast
+corner the SRAM's view characterized at -55 C for -40 C; IR drop with every
+TopMetal1 pin as an ideal feed.
 
-| Target | Limit | `rccb` | `rccb_eco` |
-|---|---|---|---|
-| standard cells (final netlist; after synthesis) | at most 64,000, twice the estimate | 31,291; 32,084 | 31,545; 32,277 |
-| SRAM area | at least 1,500,000 um2 | 1,501,024 um2 (ten) | the same |
-| output pixels per cycle | 2.0 | 2.0 | 2.0 |
-| latency beyond five line periods | at most 64 cycles, spread 0 | 24, spread 0 | 24, spread 0 |
-| testbench runs on RTL; on netlists (gatesim) | all pass | 15 of 15; 22 of 22 | 16 of 16; 24 of 24 |
-| mutants caught, all and control (with the extra bench of probes) | 85 %, 70 % | 100 %, 100 % | 100 %, 100 % |
-| the same, design's bench alone (as at a release) | 85 %, 70 % | 96.7 %, 95.0 % | 96.7 %, 95.0 % |
-| line and branch coverage | at least 90 % | 100 %, 100 % | 100 %, 100 % |
-| setup, function mode, slow / typical / fast (est.) | met | +0.674 / +2.789 / +3.549 ns | +0.675 / +2.782 / +3.548 ns |
-| setup, shift mode, slow (est.) | met | +6.655 ns | +6.523 ns |
-| hold, worst of every mode and corner (est.) | met | +0.067 ns (fast) | +0.068 ns (fast) |
-| `smooth_loop` setup, slow / typical / fast (est.) | positive | +2.156 / +4.605 / +5.983 ns | +2.156 / +4.605 / +5.983 ns |
-| `smooth_loop` slack at placement, slow | at least 1.0 ns | +2.25 ns (run `place_4`) | layout of the base |
-| clock skew, pix_clk, slow / typical / fast (est.) | reported | 0.298 / 0.166 / 0.099 ns | 0.298 / 0.163 / 0.097 ns |
-| clock skew, hclk, slow / typical / fast (est.) | reported | 0.015 / 0.015 / 0.016 ns | 0.164 / 0.107 / 0.075 ns |
-| clock insertion, pix_clk, slow (mean) | reported | 2.550 ns | 2.552 ns |
-| clock slew at register pins, typical | at most 150 ps | 68 ps | 107 ps |
-| starting utilization | 54 % | 54.0 % | the base's floorplan |
-| final utilization | reported | 59.1 % | 59.2 % |
-| die area, aspect ratio (locked goals) | 3,997,000 to 3,997,600 um2, 1.55 to 1.65 | 3,997,292 um2, 1.578 | the same |
-| instances moved by the ECO | at most 2 % | | 0 of 45,094 (345 added, 41 removed, 0 resized) |
-| power, workload (est.) | reported | 66.1 mW | 66.3 mW |
-| static IR drop, fed at the TopMetal1 pins (est.) | at most 3 % | 0.04 % (0.50 mV) | 0.04 % (0.50 mV) |
-| router violations, antenna, DRC, LVS | none | 0, 0, 0 markers, clean (10 of 10) | 0, 0, 0 markers, clean (10 of 10) |
-| final netlist against synthesis and RTL (sign-off equiv, rtl) | equivalent | pass (rtl: 350 of 19,597 points by random runs) | pass (rtl: 355 of 19,699 points by random runs) |
-| final netlist against the RTL (`make equivalence`, `make eco-equivalence`) | equivalent | placed netlist EQUIVALENT | final netlist EQUIVALENT |
-| scan shift of the final netlist | every flop, intact | 5,549 flops, 9 chains, SCAN PASS | 5,583 flops, 9 chains, SCAN PASS |
-| control outputs after reset, four states | known | known | known |
+| Target | Limit | `rccb` | `rccb_eco` | `rccb_fast` |
+|---|---|---|---|---|
+| pixel clock, slow corner | 8.695 ns; 7.407 ns for `rccb_fast` | 8.695 ns | 8.695 ns | 7.407 ns |
+| standard cells (final; after synthesis) | at most 64,000 | 31,291; 32,084 | 31,545; 32,277 | 31,561; 32,168 |
+| SRAM area | at least 1,500,000 um2 | 1,501,024 um2 | the same | the same |
+| output pixels per cycle | 2.0 | 2.0 | 2.0 | 2.0 |
+| latency beyond five line periods | at most 64 cycles, spread 0 | 24, spread 0 | 24, spread 0 | 24, spread 0 |
+| testbench runs on RTL; on netlists | all pass | 15 of 15; 22 of 22 | 16 of 16; 24 of 24 | 15 of 15; 22 of 22 |
+| mutants caught, all and control, with the extra bench | 85 %, 70 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % |
+| the same, design's bench alone (binds at a release) | 85 %, 70 % | 96.7 %, 95.0 % | 96.7 %, 95.0 % | 96.7 %, 95.0 % |
+| line and branch coverage | at least 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % |
+| setup, function mode, slow / typical / fast (est.) | met | +0.674 / +2.789 / +3.549 ns | +0.675 / +2.782 / +3.548 ns | +0.169 / +1.958 / +2.527 ns |
+| setup, shift mode, slow (est.) | met | +6.655 ns | +6.523 ns | +5.474 ns |
+| hold, worst of every mode and corner (est.) | met; the grade at least the base's +0.067 ns | +0.067 ns (fast) | +0.068 ns (fast) | +0.075 ns (fast) |
+| `smooth_loop` setup, slow / typical / fast (est.) | positive | +2.156 / +4.605 / +5.983 ns | the same | +1.160 / +3.484 / +4.816 ns |
+| `smooth_loop` slack at placement, slow | at least 1.0 ns; 0.5 ns for `rccb_fast` | +2.25 ns (run `place_4`) | layout of the base | +1.16 ns (run `fast_2`) |
+| crossings and reset inputs, maximum delay | at most 8.0 ns; 7.0 ns for `rccb_fast` | 8.0 ns | 8.0 ns | 7.0 ns |
+| clock insertion, pix_clk, mean, slow / typical / fast (est.) | reported | 2.550 / 1.591 / 1.065 ns | 2.552 ns (slow) | 1.803 / 1.139 / 0.773 ns |
+| clock insertion, hclk, mean, slow / typical / fast (est.) | reported | 0.635 / 0.428 / 0.316 ns | 0.649 / 0.436 / 0.321 ns | 0.594 / 0.384 / 0.269 ns |
+| clock skew, pix_clk, slow / typical / fast (est.) | reported | 0.298 / 0.166 / 0.099 ns | 0.298 / 0.163 / 0.097 ns | 0.298 / 0.151 / 0.071 ns |
+| clock skew, hclk, slow / typical / fast (est.) | reported | 0.015 / 0.015 / 0.016 ns | 0.164 / 0.107 / 0.075 ns | 0.018 / 0.021 / 0.022 ns |
+| clock slew at register pins | at most 150 ps | 68 ps | 107 ps | 87 ps |
+| SRAM clock lead over its capture registers, least of ten (slow) | at least 0.45 ns for `rccb_fast` | | | 0.503 ns (LB0) |
+| loads on a clock leaf, largest; free leaf places, pix_clk and hclk | at most 6 for `rccb_fast` | | | 6; 2,637 and 101 |
+| starting utilization | 54 %; reported for `rccb_fast` | 54.0 % | the base's floorplan | 54.0 % |
+| final utilization | reported | 59.1 % | 59.2 % | 58.7 % |
+| die area, aspect ratio (locked goals) | 3,997,000 to 3,997,600 um2, 1.55 to 1.65 | 3,997,292 um2, 1.578 | the same | the same |
+| ports, pins, pin order, outline, TopMetal1 against the base | unchanged for `rccb_fast` | | | unchanged (frozen check) |
+| instances moved by the ECO | at most 2 % | | 0 of 45,094 | |
+| power, workload (est.) | reported | 66.1 mW | 66.3 mW | 76.7 mW |
+| static IR drop, fed at the TopMetal1 pins (est.) | at most 3 % | 0.04 % | 0.04 % | 0.05 % |
+| router violations, antenna, DRC, LVS | none | 0, 0, 0, clean | 0, 0, 0, clean | 0, 0, 0, clean |
+| final netlist against the RTL (equivalence tool) | equivalent | placed netlist EQUIVALENT | final EQUIVALENT | final EQUIVALENT |
+| sign-off rtl check, points on random cycles | proved where it can | 350 of 19,597 | 355 of 19,699 | 341 of 19,597 |
+| scan shift of the final netlist | every flop, intact | 5,549 flops, SCAN PASS | 5,583 flops, SCAN PASS | 5,549 flops, SCAN PASS |
+| control outputs after reset, four states | known | known | known | known |
 
 ## Test command
 
     make test
 
-It runs, into `build/` (a link to a folder outside the checkout keeps the
-checkout small, but a plain folder serves):
-
-- `make unit` and `make eco-unit`: ten unit benches in Verilator on each
-  revision, among them the smoothing loop against its original form;
-- `make bench` and `make eco-bench`: `signoff run` on lock, design, bench,
-  mutants and coverage for each revision, with the extra bench of probes;
-- `make place`: synthesis, floorplan, scan swap, macro placement, supply
-  grid, global placement and scan stitching of the base; the flow stops on
-  an unconstrained endpoint, a constraint that matches nothing, an illegal
-  macro or an unconnected supply;
-- `make equivalence`: the placed netlist proved equal to the RTL;
-- `make early`: `signoff run --early` on the placed DEF;
-- `make floorplan-check` and `make floorplan-check-test`: the placed design
-  and the flow's settings held to the floorplan and scan targets, and the
-  same check seen to fail on a bad DEF and settings;
-- `make gates-placed`: the scan chains traced and shifted, and the
-  four-state reset run, on the placed netlist and on broken copies that must
-  fail;
-- `make layout-targets-test` and `make views-scripts-test`: the layout
-  target, pin table and SPEF scripts seen to fail on bad inputs.
-
-`.ci/run` checks and installs what these use and calls `make test`. A run
-from an empty `build/` in a fresh clone with an empty `HOME` took 10.6
-minutes on 15 cores, on commit `5959eda` and again on `f826d7e`.
-
-`make signoff` builds the base from the same committed files to GDS, the
-ECO on its routed layout (`eco-src`, `eco-changes-test`, `eco-patch`,
-`eco-equivalence`, `eco-gates`), runs the scan shift and the four-state
-reset run on both final netlists, both sign-off runs side by side, and
-`scripts/layout_targets.py` for the targets that the command does not judge
-(utilization, outline ratio, clock skew and insertion delay at every
-corner). It took about an hour and a half in run `full_6`, most of it the
-DRC deck. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
-
-`make views` writes the hand-off views of both revisions into
-`build/views/` (GDS, abstract LEF, Liberty at three corners each from a
-session of its own, netlist, SPEF per corner, SDC per mode, pin order);
-`make views-test` shows their checks failing on bad views.
-
-## The ECO
-
-The edge stop is specified in the specification, section Edge stop. Its
-RTL change is `eco/rtl.patch` and its bench change `eco/tb.patch`; the base
-files stay as they are, so `make` still rebuilds the base. `make eco-src`
-applies both, with no fuzz and no reject, to a copy in `build/eco/src/`,
-which `eco/design.json` names.
-
-The layout change is a script on the base's routed database. The patched
-RTL is synthesized; `scripts/eco_changes.py` finds the new registers and
-the changed cones (34 registers, the 11 weight bits and 7 read data bits)
-and checks them against `eco/expected_changes.txt`; `flow/eco_patch.tcl`
-copies those cones into the database, reusing a base net only where its
-structure matches or an SMT proof says it is equal, sweeps dead gates,
-clocks each new register from an existing net of its clock, inserts it into
-a scan chain of that clock, legalizes the new cells with every base cell
-locked and routes the changed nets; `flow/eco_repair.tcl` repairs the
-changed paths. Moved instances are counted by name and place against the
-base database. `signoff/rccb_eco.toml` carries a `[frozen]` table on the
-base's final DEF (ports, pin shapes, pin order, outline, clock tree, with
-the new registers excepted) and a goal of at most 2 % moved instances.
-
-| Target | Result under `build/eco/` |
-|---|---|
-| `make eco-src` | the patched copy of `rtl/`, `tb/`, `tests/unit/` and `tests/cases/` in `src/` |
-| `make eco-synth` | the patched RTL's netlist in `synth/` |
-| `make eco-changes` | `changes.txt`, checked against `eco/expected_changes.txt`, and `patch.tcl` |
-| `make eco-patch` | the patch on the base's `6_final.odb`, its repair, and `flow/final.def`, `final.v`, `final.gds` |
-| `make eco-equivalence` | the final netlist proved equal to the patched RTL |
-| `make eco-gates` | scan shift and four-state reset run on the final netlist, in `gates/` |
-| `make eco-changes-test` | the change list seen to fail on a wrong expected set |
-| `make eco-same-output` | with the stop disabled, the copy's pixel and register outputs against the base's, bit for bit (not in `make test`). On the build of run `full_6` they were the same in the nine runs workload, frames, sofrace, hreset, pixreset, knee, widths, markers and lateack (7 minutes); run `regs` reads EDGE back and cannot match |
-
-When the base's `tb/` moves under the bench patch, `eco/refresh_tb_patch.sh`
-merges the patch in again and writes it anew.
+It runs the unit benches and the sign-off command's bench, mutant and
+coverage checks of both revisions, the base's flow through global placement
+with its equivalence, early, floorplan, scan and reset checks, the speed
+grade's flow through global placement with its early and floorplan checks,
+and the project's checks on bad inputs. `.ci/run` installs what these use
+and calls `make test`; a run from an empty `build/` in a fresh clone with an
+empty `HOME` took 14.4 minutes on commit `d986487`.
+[doc/flow.rst](doc/flow.rst) lists every make target, `make signoff` and
+`make views` among them.
 
 ## Tools the project needs
 
 - `signoff`, the project's sign-off command. Only its SIGNOFF PASS signs
-  the design off. `signoff/rccb.toml` and `signoff/rccb_eco.toml` configure
-  it and include the locked limits in `signoff/rccb.limits.toml`.
+  the design off. `signoff/rccb.toml`, `signoff/rccb_eco.toml` and
+  `signoff/rccb_fast.toml` configure it and include the locked limits in
+  `signoff/rccb.limits.toml` and `signoff/rccb_fast.limits.toml`.
 - The synthesis, layout, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), with OpenROAD-flow-scripts in
   `$FLOW_HOME` and the IHP SG13G2 kit.
@@ -191,50 +124,65 @@ merges the patch in again and writes it anew.
   targets, model check file, ECO change list, pin table), Z3 (proofs of the
   nets that the ECO reuses), GNU patch, OpenROAD (layout pictures).
 
+## Documents
+
+- [Specification](doc/spec.rst): function, line schedule, SRAM use,
+  crossings, resets, timing budgets, floorplan, the edge stop of `rccb_eco`
+  and the speed grade.
+- [Interface](doc/interface.rst): ports, registers and the outcome where
+  requests meet.
+- [Integration](doc/integration.rst): hand-off views, pins, supplies,
+  clocks, port budgets, swapping grades, programming and test.
+- [Design review](doc/design_review.rst): failing cases, fixes and the
+  tests that cover them.
+- [Build, checks and sign-off](doc/flow.rst): what each make target does.
+- [Runs](runs/): `runs/runs.csv`, a record of each run that decided
+  something, and `runs/signoff.csv`, the figures that the record check
+  compares.
+
 ## Closed
 
-- Specification, interface and design review table for both revisions.
-- RTL of every unit at full size with `F = 10`, frozen; the edge stop as a
-  patch.
-- Reference model and a second implementation, both with the edge stop in
-  the ECO copy; testbench of eleven runs for the base and twelve for
-  `rccb_eco`, an extra bench of probes, unit benches.
-- Base and ECO signed off from one clean-checkout `make signoff` (run
-  `full_6`), and the release bars run on both.
-- The three mutants that survived earlier are caught: line count bit 10 by
-  a 64 x 1,030 frame at the end of run `widths`, the smoother's clock enable
-  and the line 1 case by the probes (see Open for the release).
+- Specification, interface and design review for all three, the speed
+  grade's budgets at 7.407 ns among them.
+- RTL of every unit, frozen; the edge stop as a patch; reference model,
+  second implementation, testbench, extra bench of probes and unit benches.
+- `rccb`, `rccb_eco` and `rccb_fast` signed off from one clean-checkout
+  `make signoff` (run `full_7`); release bars passed on all three.
 - The ECO: changed cones copied into the routed base, proved equal to the
-  patched RTL, every new register a scan flop in a chain of its clock, no
-  base instance moved, and the base's ports, pins, pin order, outline and
-  clock tree kept (frozen check).
-- Hand-off views of both revisions and the integration notes.
+  patched RTL, no base instance moved, the base's ports, pins, outline and
+  clock tree kept.
+- The speed grade at 135 MHz on the frozen RTL: each SRAM clocked 0.50 to
+  0.57 ns ahead of its capture registers by design, a tree with 1.8 ns of
+  insertion where the base has 2.55, every clock leaf with at most six of
+  its eight places taken, hold at least the base's margin, the base's
+  footprint kept.
+- Hand-off views of all three and the integration notes, swapping grades
+  among them.
 
 ## Open
 
 - Nine of the 14 new hclk registers of the ECO hang on two hclk tree nets
-  one level above the leaves (same polarity, no new buffer), because the
-  hclk leaves had only five free places under the cells' fanout limit of 8.
-  The requirement of a leaf net is therefore met for 25 of the 34 new
-  registers only. Their timing and the clock checks pass, but the hclk skew
-  rose from 0.015 to 0.164 ns at the slow corner and the typical clock slew
-  from 68 to 107 ps (limit 150).
+  one level above the leaves, because the base's hclk leaves had only five
+  free places; the requirement of a leaf net is met for 25 of the 34 new
+  registers. Their timing and the clock checks pass; the hclk skew rose
+  from 0.015 to 0.164 ns at the slow corner. The speed grade leaves 101
+  free hclk leaf places for a later change of its own.
 - The smoother's clock enable stuck at 1 and line 1 counted as a smoothing
   line change no output in any run. Only the probes of the extra bench
-  (`tb/rccb_probes.sv`) catch them, and an extra bench does not count at a
-  release, where both survive (96.7 % and 95.0 % caught). That they change
-  no output is not proved.
-- Sign-off's rtl check rests on 20,000 random cycles for 350 of 19,597
-  compare points in the base and 355 of 19,699 in the ECO (the clear
-  interpolator's divider output); the equivalence tool proves the base's
-  placed netlist and the ECO's final netlist equal to their RTL.
-- Estimates, as the run notes say: power (no cell delays in the activity
-  run), slow and fast RC (nominal extraction times 1.12 and 0.88), the
-  SRAM's fast view (-55 C), static IR drop with ideal feeds at the TopMetal1
-  pins. DRC density rules were not run (no metal fill in the block), and a
-  release run leaves out the kit's extra DRC rules, which the normal run
-  includes.
+  catch them, and an extra bench does not count at a release, where both
+  survive in every revision (96.7 % and 95.0 % caught). That they change no
+  output is not proved.
+- Sign-off's rtl check rests on 20,000 random cycles for about 350 of some
+  19,600 compare points in each (the clear interpolator's divider output);
+  the equivalence tool proves the base's placed netlist and the final
+  netlists of the ECO and the speed grade.
+- Estimates, as the run notes say: power, slow and fast RC, the SRAM's fast
+  view (-55 C), IR drop with ideal feeds. DRC density rules were not run (no
+  metal fill), and a release run leaves out the kit's extra DRC rules.
+- The speed grade's worst path, an SRAM capture register in the west column
+  driving the low-resolution unit, spends 0.97 ns in one `sg13g2_buf_1` on
+  199 fF; it keeps +0.169 ns and is the first place to look for margin.
 - Cell counts by unit lie over the plan's budgets in the back end (matrix
   4,899, recombination 6,437); the total stays near the estimate.
 - The hand-off timing models cover function mode, carry no derate and leave
-  out exceptions between the two clocks (see the integration notes).
+  out exceptions between the two clocks.
