@@ -100,3 +100,22 @@ The grade's own checks in the same run
 Release
 -------
 
+``signoff run signoff/rccb_fast.toml --release`` on the build of ``full_7``
+(run ``release_fast_2``, 25 minutes)::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 290 s
+   PASS  frozen       5 of 5 items passed, 450 s
+   PASS  drc          3 of 3 items passed, 1515 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS rccb_fast: 31 passed; not applicable: rebuilt, levels, faults
+
+The release leaves out the kit's extra DRC rules (a release of over 10,000
+cells), and mutants 19 (the smoother's clock enable stuck at 1) and 97 (line
+1 as a smoothing line change) survive there, as in the other revisions,
+since the extra bench of probes does not count at a release (96.7 % and
+95.0 % caught, over the 85 % and 70 % bars).
+
+``make views`` (3 minutes) built the views of all three; the speed grade's
+pin and supply tables equal the base's file for file.

@@ -107,7 +107,7 @@ with its equivalence, early, floorplan, scan and reset checks, the speed
 grade's flow through global placement with its early and floorplan checks,
 and the project's checks on bad inputs. `.ci/run` installs what these use
 and calls `make test`; a run from an empty `build/` in a fresh clone with an
-empty `HOME` took 14.4 minutes on commit `d986487`.
+empty `HOME` took 13.0 minutes on commit `88ecdb8`.
 [doc/flow.rst](doc/flow.rst) lists every make target, `make signoff` and
 `make views` among them.
 
@@ -147,7 +147,8 @@ empty `HOME` took 14.4 minutes on commit `d986487`.
 - RTL of every unit, frozen; the edge stop as a patch; reference model,
   second implementation, testbench, extra bench of probes and unit benches.
 - `rccb`, `rccb_eco` and `rccb_fast` signed off from one clean-checkout
-  `make signoff` (run `full_7`); release bars passed on all three.
+  `make signoff` (run `full_7`); the release bars passed on `rccb_fast`
+  there and on the base and the ECO at release 1.0, on the same layouts.
 - The ECO: changed cones copied into the routed base, proved equal to the
   patched RTL, no base instance moved, the base's ports, pins, outline and
   clock tree kept.
