@@ -9,6 +9,7 @@ include $(PROJECT_DIR)/tests/gates/gates.mk
 include $(PROJECT_DIR)/flow/views.mk
 include $(PROJECT_DIR)/eco/eco.mk
 include $(PROJECT_DIR)/flow/grade_fast.mk
+include $(PROJECT_DIR)/flow/grade_compact.mk
 
 .PHONY: all test ci bench early signoff release-fast picture picture-final gates-placed
 

@@ -28,6 +28,7 @@ set names [concat {*}[lmap pattern {scan_in* scan_en test_mode scan_out* hclk hr
   lsearch -all -inline -glob $port_names $pattern
 }]]
 set south_pitch 6.0
+if {[info exists ::env(SOUTH_PIN_PITCH)]} { set south_pitch $::env(SOUTH_PIN_PITCH) }
 set x [expr {($central_llx + $central_urx) / 2.0 - ($south_pitch * ([llength $names] - 1)) / 2.0}]
 foreach name $names {
   place_pin -pin_name $name -layer Metal2 -location [list $x 0.0] -force_to_die_boundary
