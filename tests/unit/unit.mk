@@ -20,3 +20,12 @@ $(UNIT_BUILD)/%/passed: $(UNIT_DIR)/%.sv $(UNIT_RTL) $(UNIT_MODELS)
 	@grep -Eq '^([A-Za-z_0-9]+: )?[0-9]+ passed, 0 failed' $(@D)/run.log || { echo "$*: no passing summary"; tail -5 $(@D)/run.log; exit 1; }
 	@grep -E '^([A-Za-z_0-9]+: )?[0-9]+ passed, [0-9]+ failed' $(@D)/run.log | tail -1 | sed 's/^/$*: /'
 	@touch $@
+
+# driver sizing on the placed layout, and its refusal without each part of
+# the timing data that it reads
+.PHONY: size-drivers-test
+
+size-drivers-test: $(FLOW_WORK)/placed.def
+	STAGE_DB=$(RESULTS)/3_3_place_gp.odb STAGE_SDC=$(RESULTS)/2_floorplan.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SRAM_NAME=$(SRAM_NAME) LAYER_PARASITICS_FILE=$(LAYOUT_PARASITICS) HOLD_SLACK_MARGIN=0.1 \
+	  bash $(UNIT_DIR)/size_drivers_test.sh "$(call run_layout_script,$(UNIT_DIR)/size_drivers_case.tcl)" $(BUILD_DIR)/size_drivers
