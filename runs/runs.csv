@@ -25,3 +25,4 @@ full_7,d19f5c4,sign-off of rccb (clean checkout),0.674,0.000,0.067,,0,2216242
 full_7_eco,d19f5c4,sign-off of rccb_eco (clean checkout),0.675,0.000,0.068,,0,2220771
 full_7_fast,d19f5c4,sign-off of rccb_fast (clean checkout),0.169,0.000,0.075,,0,2203910
 release_fast_2,d19f5c4,release sign-off of rccb_fast (clean checkout),0.169,0.000,0.075,,0,2203910
+drivers_1,7b64ef1,post-tree driver sizing of rccb_fast (placement estimate),0.196,0.000,0.101,,,2204784
