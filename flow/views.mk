@@ -16,6 +16,13 @@ view_modes_rccb = rccb
 view_modes_rccb_eco = rccb
 view_modes_rccb_fast = rccb_fast
 
+# The shift models take constraints of their own, with scan_en free, from
+# constraints/models/PREFIX_shift.sdc. These stay out of constraints/ itself
+# because every SDC there is an input of synthesis and of the floorplan, and
+# a new one would send every layout through the flow again.
+view_model_constraints = $(view_constraints_$(1))/models/$(view_modes_$(1))_shift.sdc
+VIEW_MODEL_CONSTRAINTS = $(sort $(wildcard $(PROJECT_DIR)/constraints/models/*.sdc))
+
 # Corners are named by the cells' views. The SRAM has no view at -40 C, so
 # its -55 C view stands in at the fast corner.
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -32,7 +39,7 @@ VIEW_FAST_CAPACITANCE = 0.88
 VIEW_MODES = func shift
 
 VIEW_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,views.mk views_extract.tcl views_sdc.tcl views_model.tcl views_check.tcl) \
-  $(addprefix $(PROJECT_DIR)/scripts/,spef_scale.py pin_table.py scan_chains.py) $(CONSTRAINTS)
+  $(addprefix $(PROJECT_DIR)/scripts/,spef_scale.py pin_table.py scan_chains.py) $(CONSTRAINTS) $(VIEW_MODEL_CONSTRAINTS)
 
 .PHONY: views views-base views-eco views-fast views-test views-scripts-test
 
@@ -50,8 +57,9 @@ $(VIEWS_DIR)/rccb_fast/checked: $(call view_inputs,rccb_fast)
 
 # every view: $(1) folder, $(2) revision
 view_files = $(addprefix $(1)/,$(2).gds $(2).lef $(2).v $(2)_pins.csv $(2)_supply.csv $(2)_scan_chains.txt \
-  clock_to_output.csv $(foreach corner,$(VIEW_CORNERS),lib/$(2)_$(corner).lib spef/$(2)_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),sdc/$(2)_$(mode).sdc))
+  $(foreach corner,$(VIEW_CORNERS),spef/$(2)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),sdc/$(2)_$(mode).sdc clock_to_output_$(mode).csv \
+    $(foreach corner,$(VIEW_CORNERS),lib/$(2)_$(mode)_$(corner).lib)))
 
 check_view_files = (for view in $(call view_files,$(1),$(2)); do \
   test -s $$view || { echo "missing or empty view: $$view"; exit 1; }; done)
@@ -60,23 +68,27 @@ check_view_files = (for view in $(call view_files,$(1),$(2)); do \
 view_session = $(3) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_NAME=$(SRAM_NAME) \
   $(call run_layout_script,$(PROJECT_DIR)/flow/$(1)) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
-# $(1) revision, $(2) mode
-write_view_sdc = $(call view_session,views_sdc.tcl,$(VIEWS_DIR)/$(1)/work/sdc_$(2).log,\
-  VIEW_DB=$(view_results_$(1))/6_final.odb VIEW_MODE_SDC=$(view_constraints_$(1))/$(view_modes_$(1))_$(2).sdc \
-  VIEW_SDC=$(VIEWS_DIR)/$(1)/sdc/$(1)_$(2).sdc \
+# flat constraints: $(1) revision, $(2) constraints, $(3) flat file, $(4) log
+write_view_sdc = $(call view_session,views_sdc.tcl,$(4),\
+  VIEW_DB=$(view_results_$(1))/6_final.odb VIEW_MODE_SDC=$(2) VIEW_SDC=$(3) \
   VIEW_SCENES="$(foreach corner,$(VIEW_CORNERS),$(corner) {$(call view_liberty,$(corner)) $(VIEWS_DIR)/$(1)/spef/$(1)_$(corner).spef})")
 
-# $(1) revision, $(2) corner
-write_view_model = $(call view_session,views_model.tcl,$(VIEWS_DIR)/$(1)/work/model_$(2).log,\
+# The library takes the model's file name.
+# $(1) revision, $(2) corner, $(3) constraints, $(4) model, $(5) log
+write_view_model = $(call view_session,views_model.tcl,$(5),\
   VIEW_DB=$(view_results_$(1))/6_final.odb VIEW_LIBERTY="$(call view_liberty,$(2))" \
-  VIEW_SPEF=$(VIEWS_DIR)/$(1)/spef/$(1)_$(2).spef VIEW_SDC=$(VIEWS_DIR)/$(1)/work/model.sdc \
-  VIEW_LIBRARY=$(1)_$(2) VIEW_CELL=$(DESIGN_NAME) VIEW_MODEL=$(VIEWS_DIR)/$(1)/lib/$(1)_$(2).lib)
+  VIEW_SPEF=$(VIEWS_DIR)/$(1)/spef/$(1)_$(2).spef VIEW_SDC=$(3) \
+  VIEW_LIBRARY=$(basename $(notdir $(4))) VIEW_CELL=$(DESIGN_NAME) VIEW_MODEL=$(strip $(4)))
 
-# $(1) folder, $(2) revision, $(3) log
-check_view_models = $(call view_session,views_check.tcl,$(3),\
-  VIEW_LEF=$(1)/$(2).lef VIEW_CELL=$(DESIGN_NAME) VIEW_REPORT_DIR=$(1)/work \
-  VIEW_CLOCK_TO_OUTPUT=$(1)/clock_to_output.csv \
-  VIEW_MODELS="$(foreach corner,$(VIEW_CORNERS),$(corner) $(1)/lib/$(2)_$(corner).lib)")
+# $(1) revision, $(2) mode, $(3) corner
+write_mode_model = $(call write_view_model,$(1),$(3),$(VIEWS_DIR)/$(1)/work/model_$(2).sdc,\
+  $(VIEWS_DIR)/$(1)/lib/$(1)_$(2)_$(3).lib,$(VIEWS_DIR)/$(1)/work/model_$(2)_$(3).log)
+
+# $(1) folder, $(2) revision, $(3) mode, $(4) log
+check_view_models = $(call view_session,views_check.tcl,$(4),\
+  VIEW_LEF=$(1)/$(2).lef VIEW_CELL=$(DESIGN_NAME) VIEW_MODE=$(3) VIEW_REPORT_DIR=$(1)/work \
+  VIEW_CLOCK_TO_OUTPUT=$(1)/clock_to_output_$(3).csv \
+  VIEW_MODELS="$(foreach corner,$(VIEW_CORNERS),$(corner) $(1)/lib/$(2)_$(3)_$(corner).lib)")
 
 $(VIEWS_DIR)/%/checked: $(VIEW_SCRIPTS)
 	rm -rf $(VIEWS_DIR)/$* && mkdir -p $(addprefix $(VIEWS_DIR)/$*/,lib spef sdc work)
@@ -93,14 +105,22 @@ $(VIEWS_DIR)/%/checked: $(VIEW_SCRIPTS)
 	  $(VIEWS_DIR)/$*/spef/$*_fast_1p32V_m40C.spef $(VIEW_FAST_CAPACITANCE)
 
 	@echo "$*: constraints of each mode"
-	$(call write_view_sdc,$*,func)
-	$(call write_view_sdc,$*,shift)
+	$(call write_view_sdc,$*,$(view_constraints_$*)/$(view_modes_$*)_func.sdc,$(VIEWS_DIR)/$*/sdc/$*_func.sdc,\
+	  $(VIEWS_DIR)/$*/work/sdc_func.log)
+	$(call write_view_sdc,$*,$(view_constraints_$*)/$(view_modes_$*)_shift.sdc,$(VIEWS_DIR)/$*/sdc/$*_shift.sdc,\
+	  $(VIEWS_DIR)/$*/work/sdc_shift.log)
 
-	@echo "$*: timing models, one session a corner"
-	grep -v "^set_driving_cell" $(VIEWS_DIR)/$*/sdc/$*_func.sdc > $(VIEWS_DIR)/$*/work/model.sdc
-	$(call write_view_model,$*,slow_1p08V_125C)
-	$(call write_view_model,$*,typ_1p20V_25C)
-	$(call write_view_model,$*,fast_1p32V_m40C)
+	@echo "$*: timing models, one session a mode and corner"
+	$(call write_view_sdc,$*,$(call view_model_constraints,$*),$(VIEWS_DIR)/$*/work/model_shift_flat.sdc,\
+	  $(VIEWS_DIR)/$*/work/sdc_model_shift.log)
+	grep -v "^set_driving_cell" $(VIEWS_DIR)/$*/sdc/$*_func.sdc > $(VIEWS_DIR)/$*/work/model_func.sdc
+	grep -v "^set_driving_cell" $(VIEWS_DIR)/$*/work/model_shift_flat.sdc > $(VIEWS_DIR)/$*/work/model_shift.sdc
+	$(call write_mode_model,$*,func,slow_1p08V_125C)
+	$(call write_mode_model,$*,func,typ_1p20V_25C)
+	$(call write_mode_model,$*,func,fast_1p32V_m40C)
+	$(call write_mode_model,$*,shift,slow_1p08V_125C)
+	$(call write_mode_model,$*,shift,typ_1p20V_25C)
+	$(call write_mode_model,$*,shift,fast_1p32V_m40C)
 
 	@echo "$*: pins and scan chains"
 	python3 $(PROJECT_DIR)/scripts/pin_table.py $(view_flow_$*)/final.def \
@@ -109,21 +129,23 @@ $(VIEWS_DIR)/%/checked: $(VIEW_SCRIPTS)
 	  > $(VIEWS_DIR)/$*/$*_scan_chains.txt || { cat $(VIEWS_DIR)/$*/$*_scan_chains.txt; exit 1; }
 
 	@echo "$*: models read back"
-	$(call check_view_models,$(VIEWS_DIR)/$*,$*,$(VIEWS_DIR)/$*/work/check.log)
-	@grep -E "arc sets|read back" $(VIEWS_DIR)/$*/work/check.log
+	$(call check_view_models,$(VIEWS_DIR)/$*,$*,func,$(VIEWS_DIR)/$*/work/check_func.log)
+	$(call check_view_models,$(VIEWS_DIR)/$*,$*,shift,$(VIEWS_DIR)/$*/work/check_shift.log)
+	@grep -hE "arc sets|read back" $(VIEWS_DIR)/$*/work/check_func.log $(VIEWS_DIR)/$*/work/check_shift.log
 	@$(call check_view_files,$(VIEWS_DIR)/$*,$*)
-	@cat $(VIEWS_DIR)/$*/clock_to_output.csv
+	@head -n 20 $(VIEWS_DIR)/$*/clock_to_output_func.csv $(VIEWS_DIR)/$*/clock_to_output_shift.csv
 	touch $@
 
 # The checks fail on a view left empty, on a fast model that carries the
-# slow corner's delays and on a model cut short. Each bad copy links to the
-# base revision's views and replaces one file. The check writes its reports
-# into a work folder of the copy's own, never through a link.
+# slow corner's delays, on a model cut short and on a shift model written
+# from the sign-off shift constraints, which hold scan_en. Each bad copy
+# links to the base revision's views and replaces one file. The check writes
+# its reports into a work folder of the copy's own, never through a link.
 VIEWS_BAD = $(VIEWS_DIR)/bad
 
 # $(1) folder of the copy
 link_views = rm -rf $(1) && mkdir -p $(VIEWS_BAD) && cp -rs $(VIEWS_DIR)/rccb $(1) && \
-  rm -rf $(1)/work $(1)/clock_to_output.csv && mkdir $(1)/work
+  rm -rf $(1)/work $(1)/clock_to_output_*.csv && mkdir $(1)/work
 
 views-test: $(VIEWS_DIR)/rccb/checked views-scripts-test
 	rm -rf $(VIEWS_BAD)
@@ -133,18 +155,27 @@ views-test: $(VIEWS_DIR)/rccb/checked views-scripts-test
 	grep -q "missing or empty view: .*/empty/rccb.lef" $(VIEWS_BAD)/empty.log
 
 	$(call link_views,$(VIEWS_BAD)/slow_as_fast)
-	rm $(VIEWS_BAD)/slow_as_fast/lib/rccb_fast_1p32V_m40C.lib
-	sed "s/^library (rccb_slow_1p08V_125C)/library (rccb_fast_1p32V_m40C)/" $(VIEWS_DIR)/rccb/lib/rccb_slow_1p08V_125C.lib \
-	  > $(VIEWS_BAD)/slow_as_fast/lib/rccb_fast_1p32V_m40C.lib
-	! $(call check_view_models,$(VIEWS_BAD)/slow_as_fast,rccb,$(VIEWS_BAD)/slow_as_fast.log)
+	rm $(VIEWS_BAD)/slow_as_fast/lib/rccb_func_fast_1p32V_m40C.lib
+	sed "s/^library (rccb_func_slow_1p08V_125C)/library (rccb_func_fast_1p32V_m40C)/" \
+	  $(VIEWS_DIR)/rccb/lib/rccb_func_slow_1p08V_125C.lib > $(VIEWS_BAD)/slow_as_fast/lib/rccb_func_fast_1p32V_m40C.lib
+	! $(call check_view_models,$(VIEWS_BAD)/slow_as_fast,rccb,func,$(VIEWS_BAD)/slow_as_fast.log)
 	grep -q "FAIL clock-to-output of out_valid does not fall from corner to corner" $(VIEWS_BAD)/slow_as_fast.log
 
 	$(call link_views,$(VIEWS_BAD)/cut)
-	rm $(VIEWS_BAD)/cut/lib/rccb_typ_1p20V_25C.lib
-	head -c 300000 $(VIEWS_DIR)/rccb/lib/rccb_typ_1p20V_25C.lib > $(VIEWS_BAD)/cut/lib/rccb_typ_1p20V_25C.lib
-	! $(call check_view_models,$(VIEWS_BAD)/cut,rccb,$(VIEWS_BAD)/cut.log)
-	grep -q "rccb_typ_1p20V_25C.lib line [0-9]*, syntax error" $(VIEWS_BAD)/cut.log
-	@echo "view checks fail on an empty view, a fast model with slow delays and a cut model, as they should"
+	rm $(VIEWS_BAD)/cut/lib/rccb_func_typ_1p20V_25C.lib
+	head -c 300000 $(VIEWS_DIR)/rccb/lib/rccb_func_typ_1p20V_25C.lib > $(VIEWS_BAD)/cut/lib/rccb_func_typ_1p20V_25C.lib
+	! $(call check_view_models,$(VIEWS_BAD)/cut,rccb,func,$(VIEWS_BAD)/cut.log)
+	grep -q "rccb_func_typ_1p20V_25C.lib line [0-9]*, syntax error" $(VIEWS_BAD)/cut.log
+
+	$(call link_views,$(VIEWS_BAD)/scan_en_held)
+	rm $(VIEWS_BAD)/scan_en_held/lib/rccb_shift_slow_1p08V_125C.lib
+	grep -v "^set_driving_cell" $(VIEWS_DIR)/rccb/sdc/rccb_shift.sdc > $(VIEWS_BAD)/scan_en_held/work/model_shift.sdc
+	$(call write_view_model,rccb,slow_1p08V_125C,$(VIEWS_BAD)/scan_en_held/work/model_shift.sdc,\
+	  $(VIEWS_BAD)/scan_en_held/lib/rccb_shift_slow_1p08V_125C.lib,$(VIEWS_BAD)/scan_en_held/work/model.log)
+	! $(call check_view_models,$(VIEWS_BAD)/scan_en_held,rccb,shift,$(VIEWS_BAD)/scan_en_held.log)
+	grep -q "FAIL slow_1p08V_125C: no arc on scan_en" $(VIEWS_BAD)/scan_en_held.log
+	@echo "view checks fail on an empty view, a fast model with slow delays, a cut model and a shift model" \
+	  "without scan_en arcs, as they should"
 
 # the pin table and the SPEF scaling on bad and small inputs
 views-scripts-test:

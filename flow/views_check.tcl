@@ -1,5 +1,6 @@
 set platform_dir $::env(PLATFORM_DIR)
 set cell_name $::env(VIEW_CELL)
+set mode $::env(VIEW_MODE)
 set report_dir $::env(VIEW_REPORT_DIR)
 set failures {}
 
@@ -24,10 +25,30 @@ dict for {corner model} $::env(VIEW_MODELS) {
   read_liberty -corner $corner $model
 }
 
-set required_arcs {
-  {pix_clk -> out_valid} {pix_clk -> out_r0[0]} {pix_clk -> in_valid} {pix_clk -> in_pix0[0]}
-  {hclk -> ahb_hrdata[0]} {hclk -> ahb_hreadyout} {hclk -> ahb_hwdata[0]} {hclk -> ahb_haddr[2]}
+# arcs that each mode's models must carry
+switch $mode {
+  func {
+    set required_arcs {
+      {pix_clk -> out_valid} {pix_clk -> out_r0[0]} {pix_clk -> in_valid} {pix_clk -> in_pix0[0]}
+      {hclk -> ahb_hrdata[0]} {hclk -> ahb_hreadyout} {hclk -> ahb_hwdata[0]} {hclk -> ahb_haddr[2]}
+    }
+    set required_ports {}
+    set timed_outputs {out_valid pix_clk out_r0[0] pix_clk out_b1[11] pix_clk ahb_hrdata[0] hclk ahb_hreadyout hclk}
+  }
+  shift {
+    set required_arcs {}
+    set scan_ports [lsearch -all -inline -regexp $lef_pins {^scan_(in|out)\[[0-9]+\]$}]
+    if {"scan_en" ni $lef_pins || ![llength $scan_ports]} {
+      error "the abstract lacks scan_en or the scan ports"
+    }
+    set required_ports [concat scan_en $scan_ports]
+    set timed_outputs {scan_out[0] pix_clk scan_out[7] pix_clk scan_out[8] hclk out_valid pix_clk}
+  }
+  default {
+    error "no checks for mode $mode"
+  }
 }
+
 foreach corner [dict keys $::env(VIEW_MODELS)] {
   set library [file rootname [file tail [dict get $::env(VIEW_MODELS) $corner]]]
   set cell [get_lib_cells -quiet $library/$cell_name]
@@ -41,15 +62,26 @@ foreach corner [dict keys $::env(VIEW_MODELS)] {
     lappend failures "$corner: [llength $liberty_pins] pins in the model, [llength $lef_pins] in the abstract, or other names"
   }
 
-  report_lib_cell $library/$cell_name -scene $corner > $report_dir/$corner.arcs
-  set arcs [open $report_dir/$corner.arcs]
+  report_lib_cell $library/$cell_name -scene $corner > $report_dir/${mode}_$corner.arcs
+  set arcs [open $report_dir/${mode}_$corner.arcs]
   set lines [split [read $arcs] \n]
   close $arcs
-  set arc_count [llength [lsearch -all -regexp $lines {^ \S+ -> \S+$}]]
+  set arc_ports {}
+  foreach line $lines {
+    if {[regexp {^ \S+ -> (\S+)$} $line -> port]} {
+      lappend arc_ports $port
+    }
+  }
+  set arc_count [llength $arc_ports]
   puts "$corner: $library/$cell_name, [llength $liberty_pins] pins, $arc_count arc sets"
   foreach arc $required_arcs {
     if {[lsearch -exact $lines " $arc"] < 0} {
       lappend failures "$corner: no arc $arc"
+    }
+  }
+  foreach port $required_ports {
+    if {$port ni $arc_ports} {
+      lappend failures "$corner: no arc on $port"
     }
   }
 }
@@ -69,7 +101,7 @@ foreach pin [get_lib_pins -of_objects [lindex [get_lib_cells */$cell_name] 0]] {
   }
   dict set directions [lindex [split $name {[}] 0] [get_property $pin direction]
 }
-set wrapper [open $report_dir/wrapper.v w]
+set wrapper [open $report_dir/wrapper_$mode.v w]
 set declarations {}
 set connections {}
 dict for {base bits} $buses {
@@ -82,13 +114,12 @@ puts $wrapper [join $declarations \n]
 puts $wrapper "  $cell_name u_block (\n[join $connections ,\n]\n  );"
 puts $wrapper "endmodule"
 close $wrapper
-read_verilog $report_dir/wrapper.v
+read_verilog $report_dir/wrapper_$mode.v
 link_design views_wrapper
 
 create_clock -name pix_clk -period 8.695 [get_ports pix_clk]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 set_propagated_clock [all_clocks]
-set timed_outputs {out_valid pix_clk out_r0[0] pix_clk out_b1[11] pix_clk ahb_hrdata[0] hclk ahb_hreadyout hclk}
 foreach {port clock} $timed_outputs {
   set_output_delay 0.0 -clock $clock [get_ports $port]
 }
@@ -134,4 +165,4 @@ if {[llength $failures]} {
   }
   error "[llength $failures] faults in the timing views"
 }
-puts "timing views read back: [llength $corners] corners, [llength $lef_pins] pins"
+puts "$mode timing views read back: [llength $corners] corners, [llength $lef_pins] pins"
