@@ -1,5 +1,5 @@
 VIEWS_DIR = $(BUILD_DIR)/views
-REVISIONS = rccb rccb_eco rccb_fast
+REVISIONS = rccb rccb_eco rccb_fast rccb_compact
 
 # final layout and constraints of each revision
 view_flow_rccb = $(FLOW_WORK)
@@ -11,10 +11,15 @@ view_constraints_rccb_eco = $(PROJECT_DIR)/constraints
 view_flow_rccb_fast = $(BUILD_DIR)/fast/flow
 view_results_rccb_fast = $(view_flow_rccb_fast)/results/ihp-sg13g2/$(DESIGN_NAME)/base
 view_constraints_rccb_fast = $(PROJECT_DIR)/constraints
+# the compact form, on the base's netlist and constraints
+view_flow_rccb_compact = $(BUILD_DIR)/compact/flow
+view_results_rccb_compact = $(view_flow_rccb_compact)/results/ihp-sg13g2/$(DESIGN_NAME)/base
+view_constraints_rccb_compact = $(PROJECT_DIR)/constraints
 # each mode's constraints: constraints/PREFIX_MODE.sdc
 view_modes_rccb = rccb
 view_modes_rccb_eco = rccb
 view_modes_rccb_fast = rccb_fast
+view_modes_rccb_compact = rccb
 
 # The shift models take constraints of their own, with scan_en free, from
 # constraints/models/PREFIX_shift.sdc. These stay out of constraints/ itself
@@ -41,19 +46,21 @@ VIEW_MODES = func shift
 VIEW_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,views.mk views_extract.tcl views_sdc.tcl views_model.tcl views_check.tcl) \
   $(addprefix $(PROJECT_DIR)/scripts/,spef_scale.py pin_table.py scan_chains.py) $(CONSTRAINTS) $(VIEW_MODEL_CONSTRAINTS)
 
-.PHONY: views views-base views-eco views-fast views-test views-scripts-test
+.PHONY: views views-base views-eco views-fast views-compact views-test views-scripts-test
 
 views: $(foreach revision,$(REVISIONS),$(VIEWS_DIR)/$(revision)/checked)
 views-base: $(VIEWS_DIR)/rccb/checked
 views-eco: $(VIEWS_DIR)/rccb_eco/checked
 views-fast: $(VIEWS_DIR)/rccb_fast/checked
+views-compact: $(VIEWS_DIR)/rccb_compact/checked
 
-# The ECO revision and the speed grade have no rule here: their views wait
-# for their final layouts, which make signoff builds.
+# The ECO revision, the speed grade and the compact form have no rule here:
+# their views wait for their final layouts, which make signoff builds.
 view_inputs = $(view_flow_$(1))/final.def $(view_flow_$(1))/final.v $(view_flow_$(1))/final.gds $(view_results_$(1))/6_final.odb
 $(VIEWS_DIR)/rccb/checked: $(call view_inputs,rccb)
 $(VIEWS_DIR)/rccb_eco/checked: $(call view_inputs,rccb_eco)
 $(VIEWS_DIR)/rccb_fast/checked: $(call view_inputs,rccb_fast)
+$(VIEWS_DIR)/rccb_compact/checked: $(call view_inputs,rccb_compact)
 
 # every view: $(1) folder, $(2) revision
 view_files = $(addprefix $(1)/,$(2).gds $(2).lef $(2).v $(2)_pins.csv $(2)_supply.csv $(2)_scan_chains.txt \
