@@ -48,10 +48,14 @@ that the command does not judge (utilization, outline ratio, clock skew and
 insertion delay at every corner). Most of its time is the DRC deck.
 ``make signoff SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``.
 
-``make views`` writes the hand-off views of all three into
-``build/views/`` (GDS, abstract LEF, Liberty at three corners each from a
-session of its own, netlist, SPEF per corner, SDC per mode, pin order);
-``make views-test`` shows their checks failing on bad views.
+``make views`` writes the hand-off views of every form into
+``build/views/`` (GDS, abstract LEF, Liberty for the func and shift modes at
+three corners, each from a session of its own, netlist, SPEF per corner, SDC
+per mode, pin order); ``make views-base``, ``views-eco``, ``views-fast`` and
+``views-compact`` write one form's. ``make views-test`` shows their checks
+failing on bad views. The shift models take their constraints from
+``constraints/models/``, apart from the SDC files of ``constraints/``,
+which are inputs of synthesis and of the floorplan.
 
 
 Speed grade

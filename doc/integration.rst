@@ -20,17 +20,18 @@ use.
 Views
 =====
 
-``make views`` writes the views of all three, ``make views-base`` those of
-``rccb``, ``make views-eco`` those of ``rccb_eco`` and ``make views-fast``
-those of ``rccb_fast``. They are placed in ``build/views/rccb/``,
-``build/views/rccb_eco/`` and ``build/views/rccb_fast/``, which are not kept
-under version control. The base views take about a minute and a half. The
-ECO views are made from ``build/eco/flow/`` (``final.def``, ``final.v``,
-``final.gds`` and ``results/ihp-sg13g2/rccb/eco/6_final.odb``) and the speed
-grade's from ``build/fast/flow/`` (``results/ihp-sg13g2/rccb/base/`` for the
-database), which ``make signoff`` builds; each target fails while its layout
-is missing. The speed grade's constraint views come from its own modes'
-constraints, at its own period.
+``make views-base`` writes the views of ``rccb``, ``make views-eco`` those
+of ``rccb_eco``, ``make views-fast`` those of ``rccb_fast`` and ``make
+views-compact`` those of the compact form ``rccb_compact``, which has the
+base's netlist and constraints. ``make views`` writes all four. Each one's
+views are placed in ``build/views/REVISION/``, which is not kept under
+version control, and take about a minute and a half. The ECO views are made
+from ``build/eco/flow/`` (``final.def``, ``final.v``, ``final.gds`` and
+``results/ihp-sg13g2/rccb/eco/6_final.odb``), the speed grade's from
+``build/fast/flow/`` and the compact form's from ``build/compact/flow/``
+(``results/ihp-sg13g2/rccb/base/`` for the database of either). Each target
+fails while its layout is missing. The speed grade's constraint views come
+from its own modes' constraints, at its own period.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +49,9 @@ constraints, at its own period.
      - ``REVISION.v``
      - final netlist with scan chains, without fill cells
    * - timing models
-     - ``lib/REVISION_CORNER.lib``
-     - ``write_timing_model`` at each corner, in a session of its own
+     - ``lib/REVISION_MODE_CORNER.lib``
+     - ``write_timing_model`` for each mode at each corner, in a session of
+       its own
    * - parasitics
      - ``spef/REVISION_CORNER.spef``
      - extraction of the final layout
@@ -68,17 +70,18 @@ constraints, at its own period.
    * - scan chains
      - ``REVISION_scan_chains.txt``
      - chain lengths traced in the final netlist
-   * - read-back result
-     - ``clock_to_output.csv``
-     - clock-to-output of five outputs at each corner, timed through the
-       models
+   * - read-back results
+     - ``clock_to_output_func.csv``, ``clock_to_output_shift.csv``
+     - clock-to-output of five outputs (func) and four outputs (shift) at
+       each corner, timed through the models
 
 Each timing model session reads only its corner's cell and SRAM Liberty,
-that corner's SPEF and the flat func mode constraints without their
+that corner's SPEF and the flat constraints of its mode without their
 ``set_driving_cell`` lines. A driving cell there would be counted into every
 arc of the model. The models carry no derate, so the chip's derates apply
-to their arcs as to any cell. Both revisions' libraries are named after the
-revision and the corner (``rccb_slow_1p08V_125C``, ``rccb_eco_fast_1p32V_m40C``).
+to their arcs as to any cell. Each library is named like its file, after the
+revision, the mode and the corner (``rccb_func_slow_1p08V_125C``,
+``rccb_eco_shift_fast_1p32V_m40C``).
 
 .. list-table::
    :header-rows: 1
@@ -100,21 +103,65 @@ revision and the corner (``rccb_slow_1p08V_125C``, ``rccb_eco_fast_1p32V_m40C``)
      - fast, 1.32 V, -55 C
      - 0.88 times nominal
 
+The chip times its function mode with the func models and its scan shift
+with the shift models. The func models are written from the sign-off func
+constraints. The shift models are written from constraints of their own
+(``constraints/models/rccb_shift.sdc``, and ``rccb_fast_shift.sdc`` there
+for the speed grade), which are the sign-off shift mode with ``scan_en``
+left free. Both clocks run at 40 ns and every port is a
+quarter period from its clock, as in the section Port budgets. The models
+therefore carry the setup and hold arcs of ``scan_en`` against both clocks
+as well as the arcs of every ``scan_in`` and ``scan_out`` port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Held constant
+     - Ports without arcs
+   * - func
+     - ``scan_en`` and ``test_mode`` at 0
+     - ``scan_en``, ``test_mode``
+   * - shift
+     - ``test_mode``, ``pix_rst_n`` and ``hresetn`` at 1
+     - ``test_mode``, ``pix_rst_n``, ``hresetn``, ``ahb_hreadyout``
+
+``test_mode`` at 1 opens every clock gate and takes the resets past their
+synchronizers, and the resets are held inactive, as the tester holds them
+while it shifts. ``ahb_hreadyout`` is then constant at 1. In both modes
+the constant outputs ``ahb_hrdata[15]`` and ``ahb_hresp`` and the inputs
+that the block ignores (``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
+``ahb_hsize``, ``ahb_hwdata[15]``) have no arcs either.
+
 Checks
 ------
 
-The target fails if any view is missing or empty. The three models are read
-back in a fresh session, where each must hold the cell ``rccb`` with the
-same signal pins as the abstract and the arcs of the pixel and register
-ports. The models are then instantiated in a wrapper and timed with the
-clocks propagated, from the block's clock pin to five outputs at no outside
+The target fails if any view is missing or empty. The three models of each
+mode are read back in a fresh session, where each must hold the cell
+``rccb`` with the same signal pins as the abstract. The func models must
+carry the arcs of the pixel and register ports, and the shift models an arc
+on ``scan_en`` and on every ``scan_in`` and ``scan_out`` port. The models
+are then instantiated in a wrapper and timed with the clocks propagated,
+from the block's clock pin to each output of the table below at no outside
 load. Each output's late clock-to-output must fall from the slow to the
 typical to the fast corner, which shows that each corner's model carries its
 own delays. ``make views-test`` shows these checks failing on an empty
-abstract, on a fast model that is a copy of the slow one and on a model cut
-short, and the pin table and SPEF scripts failing on bad inputs.
+abstract, on a fast func model that is a copy of the slow one, on a func
+model cut short and on a slow shift model written from the sign-off shift
+constraints, which hold ``scan_en``. It also shows the pin table and SPEF
+scripts failing on bad inputs.
 
-The base revision's views of run ``full_6`` gave these times (late and
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Outputs timed
+   * - func
+     - out_valid, out_r0[0], out_b1[11] (pix_clk), ahb_hrdata[0], ahb_hreadyout (hclk)
+   * - shift
+     - scan_out[0], scan_out[7], out_valid (pix_clk), scan_out[8] (hclk)
+
+The base revision's func models of run ``full_6`` gave these times (late and
 early, in ns). In ``rccb_eco`` the pixel outputs are within 4 ps of them, and
 ``ahb_hrdata[0]`` is 0.60 ns later at the slow corner (4.079 ns), because the
 read multiplexer has one more register.
@@ -153,7 +200,7 @@ read multiplexer has one more register.
      - 1.828, 0.849
      - 1.182, 0.566
 
-The speed grade's views, written from the layout of sign-off run
+The speed grade's func models, written from the layout of sign-off run
 ``fast_full``, gave these times (late and early, in ns):
 
 .. list-table::
@@ -189,6 +236,38 @@ The speed grade's views, written from the layout of sign-off run
      - 2.478, 1.425
      - 1.527, 0.881
      - 0.981, 0.573
+
+The base revision's shift models, written from the same layout as its func
+models, gave these times (late and early, in ns). out_valid comes out as
+through the func models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - scan_out[0]
+     - pix_clk
+     - 3.627, 3.486
+     - 2.201, 2.112
+     - 1.411, 1.365
+   * - scan_out[7]
+     - pix_clk
+     - 4.820, 4.497
+     - 2.900, 2.687
+     - 1.828, 1.717
+   * - scan_out[8]
+     - hclk
+     - 1.614, 1.490
+     - 0.995, 0.911
+     - 0.648, 0.603
+
+In ``rccb_eco`` they are within 34 ps of these. In ``rccb_fast`` the late
+times at the slow corner are 2.300 ns (scan_out[0]), 4.006 ns (scan_out[7])
+and 1.652 ns (scan_out[8]).
 
 The times include the block's clock tree, which the models carry inside
 their arcs, so the models are timed with propagated clocks. With an ideal
@@ -571,11 +650,9 @@ These parts of the views are estimates rather than sign-off results.
        the base revision shows +0.609 ns of setup slack, against +0.674 ns in
        sign-off, which extracts with its own settings.
    * - timing models
-     - They are abstracts of the interface paths in func mode. Exceptions
+     - They are abstracts of the interface paths in each mode. Exceptions
        given with ``-through`` or ``-to`` are left out, which concerns only
-       the bounds between the two clocks inside the block. There is no shift
-       mode model: shift timing at the chip takes the netlist, the SPEF and
-       the shift constraints.
+       the bounds between the two clocks inside the block.
    * - constraint views
      - The reference register of each clock is chosen with all three corners
        loaded. Sign-off chooses it at each corner alone, which moved the
