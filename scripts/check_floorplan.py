@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
-"""Usage: check_floorplan.py [--report-utilization] [--pins-from DEF] CONFIG_MK DEF LEF...
+"""Usage: check_floorplan.py [--target base|compact] [--report-utilization]
+       [--pins-from DEF] [--pin-order-from DEF] CONFIG_MK DEF LEF...
 
+--target picks the targets that the layout is held to, the base's by default;
 --report-utilization prints the utilization with no bound, for a grade whose
 netlist was synthesized at another period on the fixed outline;
 --pins-from DEF asks every pin to stand where that DEF has it, with the same
-layer and shape, for a grade that takes another's place in the chip.
+layer and shape, for a grade that takes another's place in the chip;
+--pin-order-from DEF asks every pin to be on the edge that DEF has it on and
+in the same order along it, for a derivative with an outline of its own.
 CONFIG_MK is read with the files that it includes."""
 
 import os
@@ -18,17 +22,47 @@ SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # pins to their channel (N for pins down, FS for pins up)
 WEST_COLUMN = [("lb0", "N"), ("lb1", "FS"), ("lb2", "N"), ("lb3", "FS"), ("cr2", "N")]
 EAST_COLUMN = [("cd0", "N"), ("cd1", "FS"), ("cr0", "N"), ("cr1", "FS"), ("cd2", "N")]
-MAX_CHANNEL_UM = 197.8
 
 # Global placement leaves cells unlegalized, and its repair drops buffers
 # along nets that cross an SRAM. Beyond this share of cells on the SRAMs the
 # placer did not see them as blocked.
 MAX_ON_SRAM_PCT = 0.5
 
-# 54 % at the floorplan; scan flops, port buffers and placement repair may
-# add up to 6 points by the end of global placement
-UTILIZATION_PCT = (50.0, 60.0)
 ASPECT_RATIO = (1.55, 1.65)
+
+# Targets by form. The compact derivative is held to figures of its own
+# plan, and its core is taken from the DEF's rows, so that nothing it is
+# measured against comes from the configuration under check.
+BASE_DIE_UM2 = 3997292.0
+TARGETS = {
+    "base": {
+        # 54 % at the floorplan; scan flops, port buffers and placement
+        # repair may add up to 6 points by the end of global placement
+        "utilization_pct": (50.0, 60.0),
+        "channel_um": ((100.0, 197.8),) * 3,
+        "middle_channel_widest": False,
+        "core_from_rows": False,
+        "column_x_um": None,
+        "max_die_um2": None,
+        "die_ratio": None,
+        "min_central_um": None,
+        "min_south_pitch_um": None,
+    },
+    "compact": {
+        # 68 % at the floorplan, about 73 % after global placement
+        "utilization_pct": (70.0, 77.0),
+        "channel_um": ((125.0, 140.0), (150.0, 165.0), (100.0, 110.0)),
+        "middle_channel_widest": True,
+        "core_from_rows": True,
+        "column_x_um": (30.24, 1434.72),
+        "max_die_um2": 0.8 * BASE_DIE_UM2,
+        "die_ratio": (1.55, 1.65),
+        "min_central_um": 600.0,
+        "min_south_pitch_um": 5.76,
+    },
+}
+# rounding of pin places
+PITCH_TOLERANCE_UM = 0.01
 
 WEST_PORTS = ("pix_clk", "pix_rst_n", "in_")
 EAST_PORTS = ("out_",)
@@ -76,8 +110,37 @@ def pin_shapes(path):
     return shapes
 
 
+def pin_edges(path):
+    """each signal pin's edge of the die, and its place along the edge"""
+    header, found = sections(path)
+    if "UNITS" not in header or "DIEAREA" not in header:
+        return {}
+    dbu = float(header["UNITS"][0][3])
+    die = [int(v) / dbu for v in header["DIEAREA"][0][2:8] if v.lstrip("-").isdigit()]
+    edges = {}
+    for words in found["PINS"]:
+        if "USE" in words and words[words.index("USE") + 1] in ("POWER", "GROUND"):
+            continue
+        where = placement(words)
+        if where is None:
+            edges[words[1]] = (None, 0.0)
+            continue
+        x, y = where[0] / dbu, where[1] / dbu
+        if x <= die[0] + 1.0:
+            edges[words[1]] = ("west", -y)
+        elif x >= die[2] - 1.0:
+            edges[words[1]] = ("east", -y)
+        elif y <= die[1] + 1.0:
+            edges[words[1]] = ("south", x)
+        elif y >= die[3] - 1.0:
+            edges[words[1]] = ("north", x)
+        else:
+            edges[words[1]] = (None, 0.0)
+    return edges
+
+
 def read_lefs(paths):
-    """Sizes of the masters and directions of their pins."""
+    """Sizes of the masters and sites, and directions of the masters' pins."""
     sizes = {}
     directions = defaultdict(dict)
     for path in paths:
@@ -86,7 +149,7 @@ def read_lefs(paths):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "MACRO":
+            if words[0] == "MACRO" or (words[0] == "SITE" and len(words) == 2):
                 master = words[1]
             elif words[0] == "SIZE" and master:
                 sizes[master] = (float(words[1]), float(words[3]))
@@ -141,17 +204,21 @@ def placement(words):
 def main(argv):
     report_only = "--report-utilization" in argv
     argv = [word for word in argv if word != "--report-utilization"]
-    pins_from = None
-    if "--pins-from" in argv:
-        at = argv.index("--pins-from")
-        if at + 1 >= len(argv):
-            print(__doc__)
-            return 2
-        pins_from = argv[at + 1]
-        argv = argv[:at] + argv[at + 2:]
-    if len(argv) < 4:
+    options = {"--target": "base", "--pins-from": None, "--pin-order-from": None}
+    for option in options:
+        if option in argv:
+            at = argv.index(option)
+            if at + 1 >= len(argv):
+                print(__doc__)
+                return 2
+            options[option] = argv[at + 1]
+            argv = argv[:at] + argv[at + 2:]
+    if options["--target"] not in TARGETS or len(argv) < 4:
         print(__doc__)
         return 2
+    target = TARGETS[options["--target"]]
+    pins_from = options["--pins-from"]
+    order_from = options["--pin-order-from"]
     settings = read_settings(argv[1])
     sizes, directions = read_lefs(argv[3:])
     header, found = sections(argv[2])
@@ -181,6 +248,28 @@ def main(argv):
     if min(x for x, _ in rows) < core_llx - 0.01 or min(y for _, y in rows) < core_lly - 0.01:
         fail("rows start outside CORE_AREA")
 
+    # outline of the layout itself
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    die_ratio = (die[2] - die[0]) / (die[3] - die[1])
+    if target["max_die_um2"] is not None:
+        print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {die_area:.0f} um2, {die_ratio:.3f}:1")
+        if die_area > target["max_die_um2"]:
+            fail(f"die area {die_area:.0f} um2 is more than {target['max_die_um2']:.0f} um2")
+    if target["die_ratio"] is not None and not target["die_ratio"][0] <= die_ratio <= target["die_ratio"][1]:
+        fail(f"die ratio {die_ratio:.3f} lies outside {target['die_ratio']}")
+
+    # core as the rows cover it
+    if target["core_from_rows"]:
+        heights = {sizes.get(words[2], (0.0, 0.0))[1] for words in header["ROW"]}
+        if len(heights) != 1 or 0.0 in heights:
+            fail(f"rows of sites {sorted({words[2] for words in header['ROW']})} have no single height in the LEFs")
+        else:
+            core_llx = min(x for x, _ in rows)
+            core_lly = min(y for _, y in rows)
+            core_urx = max(int(words[3]) + int(words[7]) * int(words[11]) for words in header["ROW"]) / dbu
+            core_ury = max(y for _, y in rows) + heights.pop()
+            core_area = (core_urx - core_llx) * (core_ury - core_lly)
+
     # components
     components = {}
     for words in found["COMPONENTS"]:
@@ -200,8 +289,9 @@ def main(argv):
             cell_area += width * height
     utilization = 100.0 * cell_area / core_area
     print(f"utilization {utilization:.1f} %")
-    if not report_only and not UTILIZATION_PCT[0] <= utilization <= UTILIZATION_PCT[1]:
-        fail(f"utilization {utilization:.1f} % lies outside {UTILIZATION_PCT} %")
+    bounds = target["utilization_pct"]
+    if not report_only and not bounds[0] <= utilization <= bounds[1]:
+        fail(f"utilization {utilization:.1f} % lies outside {bounds} %")
 
     # SRAM columns and orientations
     srams = {}
@@ -215,7 +305,8 @@ def main(argv):
         srams[match.group(1) + match.group(2)] = (name, where[0] / dbu, where[1] / dbu, where[2])
     sram_width, sram_height = sizes.get(SRAM, (0.0, 0.0))
     site = 0.48
-    for column, expected_x in ((WEST_COLUMN, core_llx), (EAST_COLUMN, core_urx - sram_width)):
+    column_x = target["column_x_um"] or (core_llx, core_urx - sram_width)
+    for side, column, expected_x in zip(("west", "east"), (WEST_COLUMN, EAST_COLUMN), column_x):
         previous_y = None
         strips = []
         for key, orientation in column:
@@ -234,9 +325,13 @@ def main(argv):
         if len(strips) == 5:
             tops = [y + sram_height for y, _ in strips]
             channels = [strips[0][0] - tops[1], strips[2][0] - tops[3], strips[4][0] - core_lly]
-            for number, width in enumerate(channels, 1):
-                if width > MAX_CHANNEL_UM or width < 100.0:
-                    fail(f"channel {number} is {width:.2f} um wide, the plan allows 100 to {MAX_CHANNEL_UM}")
+            for number, (width, (low, high)) in enumerate(zip(channels, target["channel_um"]), 1):
+                if not low <= width <= high:
+                    fail(f"channel {number} is {width:.2f} um wide, the plan allows {low:g} to {high:g}")
+            if target["middle_channel_widest"]:
+                print(f"{side} channels " + " ".join(f"{width:.2f}" for width in channels) + " um")
+                if channels[1] <= channels[0]:
+                    fail(f"{side} channel 2 is {channels[1]:.2f} um wide, no wider than channel 1 at {channels[0]:.2f}")
     if len(srams) != 10:
         fail(f"found {len(srams)} SRAMs, the floorplan has places for 10")
 
@@ -267,6 +362,10 @@ def main(argv):
         central = (srams["lb0"][1] + sram_width, srams["cd0"][1])
     else:
         w2 = e2 = central = (0.0, 0.0)
+    if target["min_central_um"] is not None:
+        print(f"central area {central[1] - central[0]:.2f} um wide")
+        if central[1] - central[0] < target["min_central_um"]:
+            fail(f"central area is {central[1] - central[0]:.2f} um wide, less than {target['min_central_um']} um")
     for words in found["PINS"]:
         name = words[1]
         use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
@@ -303,6 +402,35 @@ def main(argv):
         for name in sorted(set(reference) | set(own)):
             if reference.get(name) != own.get(name):
                 fail(f"pin {name} differs from {pins_from}: {own.get(name)} against {reference.get(name)}")
+
+    # pin order along each edge: west and east from the top, south and north
+    # from the left
+    if order_from is not None:
+        reference = pin_edges(order_from)
+        own = pin_edges(argv[2])
+        if not reference:
+            fail(f"{order_from} has no placed signal pins")
+        edge_of = {name: own.get(name, (None, 0.0))[0] for name in set(own) | set(reference)}
+        reference_edge_of = {name: reference.get(name, (None, 0.0))[0] for name in edge_of}
+        for name in sorted(edge_of):
+            if edge_of[name] != reference_edge_of[name]:
+                fail(f"pin {name} is on the {edge_of[name] or 'no'} edge, "
+                     f"{order_from} has it on the {reference_edge_of[name] or 'no'} edge")
+        shared = {name for name in edge_of if edge_of[name] and edge_of[name] == reference_edge_of[name]}
+        for edge in ("west", "east", "south", "north"):
+            names = sorted((name for name in shared if edge_of[name] == edge), key=lambda name: own[name][1])
+            expected = sorted((name for name in shared if edge_of[name] == edge), key=lambda name: reference[name][1])
+            for position, (name, other) in enumerate(zip(names, expected), 1):
+                if name != other:
+                    fail(f"{edge} edge has {name} as pin {position}, {order_from} has {other} there")
+                    break
+
+    if target["min_south_pitch_um"] is not None:
+        south = sorted(x for edge, x in pin_edges(argv[2]).values() if edge == "south")
+        pitch = min((b - a for a, b in zip(south, south[1:])), default=0.0)
+        print(f"south edge: {len(south)} pins, {pitch:.2f} um apart at least")
+        if pitch < target["min_south_pitch_um"] - PITCH_TOLERANCE_UM:
+            fail(f"south pins are {pitch:.2f} um apart, less than {target['min_south_pitch_um']} um")
 
     # supply grid: straps on its own layers, vias and their patches between them,
     # and no shape on TopMetal2

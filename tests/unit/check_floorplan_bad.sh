@@ -49,5 +49,26 @@ else
   passed=$((passed + 1))
 fi
 
+# the compact derivative's targets, held to the DEF while its configuration
+# gives the planned outline, and its pin order compared with the base's
+output=$(python3 "$root/scripts/check_floorplan.py" --target compact \
+  --pin-order-from "$root/tests/cases/floorplan_base_pins.def" "$root/tests/cases/floorplan_bad_compact.mk" \
+  "$root/tests/cases/floorplan_bad_compact.def" "$lef/sg13g2_tech.lef" "$lef/sg13g2_stdcell.lef" \
+  "$lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef")
+status=$?
+echo "$output"
+if [ "$status" -eq 1 ]; then passed=$((passed + 1)); else echo "exit status $status, expected 1"; failed=$((failed + 1)); fi
+expect "FAIL die area 3411072 um2 is more than 3197834 um2"
+expect "FAIL die ratio 1.689 lies outside (1.55, 1.65)"
+expect "FAIL channel 1 is 106.92 um wide, the plan allows 125 to 140"
+expect "FAIL channel 2 is 129.96 um wide, the plan allows 150 to 165"
+expect "FAIL east channel 2 is 129.96 um wide, no wider than channel 1 at 133.74"
+expect "FAIL u_sram_cd0.u_mem stands at x 1400.00, its column at 1434.72"
+expect "FAIL central area is 585.28 um wide, less than 600.0 um"
+expect "FAIL west edge has in_valid as pin 2, $root/tests/cases/floorplan_base_pins.def has pix_rst_n there"
+expect "FAIL pin test_mode is on the north edge, $root/tests/cases/floorplan_base_pins.def has it on the south edge"
+expect "FAIL south pins are 5.00 um apart, less than 5.76 um"
+expect "FAIL utilization 47.1 % lies outside (70.0, 77.0) %"
+
 echo "check_floorplan_bad: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
