@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Hold the layout to the floorplan targets that the sign-off command does not judge.
 
-usage: layout_targets.py [--grade] [--clock-tree REPORT] FLOORPLAN_LOG SIGNOFF_OUT OUT
+usage: layout_targets.py [--target base|compact] [--grade] [--clock-tree REPORT]
+                         FLOORPLAN_LOG SIGNOFF_OUT OUT
 
 FLOORPLAN_LOG is the floorplan step's log (its effective utilization),
 SIGNOFF_OUT the folder of a sign-off run on the routed design: its
@@ -10,13 +11,17 @@ report.json and, for each mode and corner, timing/MODE/CORNER/sta.tsv, whose
 figure to OUT, one 'name value' per line, prints it, and exits 1 when a
 figure is missing or off target:
 
-- starting utilization (cells, taps and macros over the core) 54 % +- 1;
+- starting utilization (cells, taps and macros over the core) 54 % +- 1,
+  68 % +- 1 for the compact derivative;
 - final utilization, reported, with no bound;
 - outline ratio, die width over height, 1.6 +- 0.05;
+- for the compact derivative, die area at most 80 % of the base's
+  (3,197,834 um2);
 - for each clock, mode and corner: insertion delay (mean and largest clock
   arrival at the registers) and skew (largest less smallest arrival),
   reported; every corner of every mode must have them.
 
+--target picks the form whose targets apply, the base by default.
 --grade is for a speed grade synthesized at another period on the fixed
 outline: its starting utilization is reported with no bound.
 --clock-tree REPORT adds the clock tree report of the routed layout (flow
@@ -32,7 +37,10 @@ import os
 import re
 import sys
 
-START_UTILIZATION = (53.0, 55.0)
+TARGETS = {
+    "base": {"start_utilization_pct": (53.0, 55.0), "max_die_um2": None},
+    "compact": {"start_utilization_pct": (67.0, 69.0), "max_die_um2": 0.8 * 3997292.0},
+}
 RATIO = (1.55, 1.65)
 SRAM_LEAD_NS = 0.45
 LEAF_LOADS = 6
@@ -42,15 +50,18 @@ def main():
     args = sys.argv[1:]
     grade = "--grade" in args
     args = [arg for arg in args if arg != "--grade"]
-    clock_tree = None
-    if "--clock-tree" in args:
-        at = args.index("--clock-tree")
-        if at + 1 >= len(args):
-            sys.exit(__doc__)
-        clock_tree = args[at + 1]
-        del args[at:at + 2]
-    if len(args) != 3:
+    options = {"--target": "base", "--clock-tree": None}
+    for option in options:
+        if option in args:
+            at = args.index(option)
+            if at + 1 >= len(args):
+                sys.exit(__doc__)
+            options[option] = args[at + 1]
+            del args[at:at + 2]
+    if len(args) != 3 or options["--target"] not in TARGETS:
         sys.exit(__doc__)
+    target = TARGETS[options["--target"]]
+    clock_tree = options["--clock-tree"]
     log_path, signoff_out, out_path = args
     report_path = os.path.join(signoff_out, "report.json")
     failures = []
@@ -61,7 +72,7 @@ def main():
         failures.append(f"no effective utilization in {log_path}")
     if not os.path.exists(report_path):
         sys.exit(f"FAIL no sign-off report {report_path}")
-    else:
+    elif found:
         figures["start_utilization_pct"] = 100.0 * float(found[-1])
 
     report = json.load(open(report_path))
@@ -73,6 +84,8 @@ def main():
         figures["final_utilization_pct"] = float(numbers["utilisation_pct"])
     if "die_width_um" in numbers and "die_height_um" in numbers:
         figures["outline_ratio"] = float(numbers["die_width_um"]) / float(numbers["die_height_um"])
+        if target["max_die_um2"] is not None:
+            figures["die_area_um2"] = float(numbers["die_width_um"]) * float(numbers["die_height_um"])
 
     corners = sorted(glob.glob(os.path.join(signoff_out, "timing", "*", "*", "sta.tsv")))
     if not corners:
@@ -123,8 +136,11 @@ def main():
         pass
     elif "start_utilization_pct" in figures:
         value = figures["start_utilization_pct"]
-        if not START_UTILIZATION[0] <= value <= START_UTILIZATION[1]:
-            failures.append(f"starting utilization {value:.1f} % lies outside {START_UTILIZATION}")
+        bounds = target["start_utilization_pct"]
+        if not bounds[0] <= value <= bounds[1]:
+            failures.append(f"starting utilization {value:.1f} % lies outside {bounds}")
+    if "die_area_um2" in figures and figures["die_area_um2"] > target["max_die_um2"]:
+        failures.append(f"die area {figures['die_area_um2']:.0f} um2 is more than {target['max_die_um2']:.0f} um2")
     if "outline_ratio" in figures:
         value = figures["outline_ratio"]
         if not RATIO[0] <= value <= RATIO[1]:

@@ -55,7 +55,8 @@ reset-x-test: $(GATES_NETLIST)
 	@echo "reset four-state bench fails on an undriven out_valid, as it should"
 
 # the layout target script fails on a starting utilization of 61 %, an
-# outline of 1.26:1 and a run without timing by corner
+# outline of 1.26:1 and a run without timing by corner, and for the compact
+# derivative on a die of 2300 x 1421.28 um
 .PHONY: layout-targets-test
 layout-targets-test:
 	rm -rf $(GATES_BUILD)/layout_targets_bad && mkdir -p $(GATES_BUILD)/layout_targets_bad/timing
@@ -74,4 +75,13 @@ layout-targets-test:
 	grep -q "FAIL a pix_clk leaf carries more than 6 loads" $(GATES_BUILD)/layout_targets_bad/run_grade.log
 	grep -q "FAIL the clock tree report has no hclk_free_leaf_places" $(GATES_BUILD)/layout_targets_bad/run_grade.log
 	grep -q "FAIL unread line in .*clock_tree_bad.txt" $(GATES_BUILD)/layout_targets_bad/run_grade.log
+	mkdir -p $(GATES_BUILD)/layout_targets_bad/compact
+	cp $(PROJECT_DIR)/tests/cases/layout_targets_bad_compact.json $(GATES_BUILD)/layout_targets_bad/compact/report.json
+	! python3 $(PROJECT_DIR)/scripts/layout_targets.py --target compact --clock-tree $(PROJECT_DIR)/tests/cases/clock_tree_bad.txt \
+	  $(PROJECT_DIR)/tests/cases/layout_targets_bad.log $(GATES_BUILD)/layout_targets_bad/compact \
+	  $(GATES_BUILD)/layout_targets_bad/compact/out.txt > $(GATES_BUILD)/layout_targets_bad/compact/run.log
+	grep -q "FAIL die area 3268944 um2 is more than 3197834 um2" $(GATES_BUILD)/layout_targets_bad/compact/run.log
+	grep -qF "FAIL starting utilization 61.2 % lies outside (67.0, 69.0)" $(GATES_BUILD)/layout_targets_bad/compact/run.log
+	! grep -q "FAIL outline ratio" $(GATES_BUILD)/layout_targets_bad/compact/run.log
+	grep -q "FAIL a pix_clk leaf carries more than 6 loads" $(GATES_BUILD)/layout_targets_bad/compact/run.log
 	@echo "layout target script fails on a bad outline, report and clock tree, as it should"
