@@ -30,9 +30,9 @@ MAX_ON_SRAM_PCT = 0.5
 
 ASPECT_RATIO = (1.55, 1.65)
 
-# Targets by form. The compact derivative is held to figures of its own
-# plan, and its core is taken from the DEF's rows, so that nothing it is
-# measured against comes from the configuration under check.
+# Targets by form. The compact derivative is held to fixed figures and its
+# core is taken from the DEF's rows, so that nothing it is measured against
+# comes from the configuration under check.
 BASE_DIE_UM2 = 3997292.0
 TARGETS = {
     "base": {
