@@ -11,7 +11,7 @@ include $(PROJECT_DIR)/eco/eco.mk
 include $(PROJECT_DIR)/flow/grade_fast.mk
 include $(PROJECT_DIR)/flow/grade_compact.mk
 
-.PHONY: all test ci bench early signoff release-fast picture picture-final gates-placed
+.PHONY: all test ci bench early signoff release-fast release-compact picture picture-final gates-placed
 
 all: place
 
@@ -24,6 +24,7 @@ test ci:
 	$(MAKE) --no-print-directory place equivalence early floorplan-check floorplan-check-test gates-placed \
 	  layout-targets-test views-scripts-test
 	$(MAKE) --no-print-directory fast-place fast-early fast-floorplan-check
+	$(MAKE) --no-print-directory compact-place compact-early compact-floorplan-check size-drivers-test
 
 # lock, design and the testbench on the RTL, with mutants and coverage
 bench:
@@ -50,14 +51,17 @@ SIGNOFF_OUT = $(BUILD_DIR)/signoff/full
 # --record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
 
-# All three from one command: the base's layout, then the ECO revision on it
-# and the speed grade beside it, each with its own checks; then the three
-# sign-off runs side by side, each with its own log. The target fails if any
-# part fails.
+# All four from one command: the base's layout, then the ECO revision on it,
+# the speed grade and the compact derivative beside it, each with its own
+# checks; then the sign-off runs, each with its own log. Three runs side by
+# side took about 40 GB of the machine's 47 GB, so the compact derivative's
+# run waits for the base's. The target fails if any part fails.
 SIGNOFF_ECO_CONFIG = signoff/rccb_eco.toml
 SIGNOFF_ECO_OUT = $(BUILD_DIR)/signoff/eco
 SIGNOFF_FAST_OUT = $(BUILD_DIR)/signoff/fast
+SIGNOFF_COMPACT_OUT = $(BUILD_DIR)/signoff/compact
 FAST_LAYOUT = $(BUILD_DIR)/fast/flow
+COMPACT_LAYOUT = $(BUILD_DIR)/compact/flow
 
 # $(1) name of the part, $(2) command; its log and exit status go to build/signoff
 define side_by_side
@@ -71,15 +75,20 @@ signoff: $(FLOW_WORK)/final.def
 	$(call side_by_side,eco_layout,$(MAKE) --no-print-directory eco-src eco-changes-test eco-patch eco-equivalence eco-gates) & \
 	$(call side_by_side,fast_layout,$(MAKE) --no-print-directory fast-final fast-floorplan-check fast-clock-tree-report \
 	  fast-equivalence-final fast-scan-shift fast-reset-x) & \
+	$(call side_by_side,compact_layout,$(MAKE) --no-print-directory compact-final compact-floorplan-check \
+	  compact-clock-tree-report compact-equivalence-final compact-scan-shift compact-reset-x) & \
 	wait
-	cat $(BUILD_DIR)/signoff/eco_layout.log $(BUILD_DIR)/signoff/fast_layout.log
-	$(call side_by_side_passed,eco_layout) && $(call side_by_side_passed,fast_layout)
-	$(call side_by_side,full,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)) & \
+	cat $(BUILD_DIR)/signoff/eco_layout.log $(BUILD_DIR)/signoff/fast_layout.log $(BUILD_DIR)/signoff/compact_layout.log
+	$(call side_by_side_passed,eco_layout) && $(call side_by_side_passed,fast_layout) \
+	  && $(call side_by_side_passed,compact_layout)
+	{ $(call side_by_side,full,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)); \
+	  $(call side_by_side,compact,signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_COMPACT_OUT)); } & \
 	$(call side_by_side,eco,signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT)) & \
 	$(call side_by_side,fast,signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FAST_OUT)) & \
 	wait
-	cat $(BUILD_DIR)/signoff/full.log $(BUILD_DIR)/signoff/eco.log $(BUILD_DIR)/signoff/fast.log
-	$(call side_by_side_passed,full) && $(call side_by_side_passed,eco) && $(call side_by_side_passed,fast)
+	cat $(BUILD_DIR)/signoff/full.log $(BUILD_DIR)/signoff/eco.log $(BUILD_DIR)/signoff/fast.log $(BUILD_DIR)/signoff/compact.log
+	$(call side_by_side_passed,full) && $(call side_by_side_passed,eco) && $(call side_by_side_passed,fast) \
+	  && $(call side_by_side_passed,compact)
 	python3 $(PROJECT_DIR)/scripts/layout_targets.py $(FLOW_LOGS)/2_1_floorplan.log \
 	  $(SIGNOFF_OUT) $(BUILD_DIR)/signoff/layout_targets.txt
 	python3 $(PROJECT_DIR)/scripts/layout_targets.py $(FLOW_LOGS)/2_1_floorplan.log \
@@ -87,10 +96,16 @@ signoff: $(FLOW_WORK)/final.def
 	python3 $(PROJECT_DIR)/scripts/layout_targets.py --grade --clock-tree $(FAST_LAYOUT)/clock_tree.txt \
 	  $(FAST_LAYOUT)/logs/ihp-sg13g2/$(DESIGN_NAME)/base/2_1_floorplan.log \
 	  $(SIGNOFF_FAST_OUT) $(BUILD_DIR)/signoff/layout_targets_fast.txt
+	python3 $(PROJECT_DIR)/scripts/layout_targets.py --target compact --clock-tree $(COMPACT_LAYOUT)/clock_tree.txt \
+	  $(COMPACT_LAYOUT)/logs/ihp-sg13g2/$(DESIGN_NAME)/base/2_1_floorplan.log \
+	  $(SIGNOFF_COMPACT_OUT) $(BUILD_DIR)/signoff/layout_targets_compact.txt
 
-# the release bars on the speed grade's layout
+# the release bars on the speed grade's and the compact derivative's layouts
 release-fast:
 	signoff run $(FAST_SIGNOFF_CONFIG) --release --out $(BUILD_DIR)/signoff/release_fast
+
+release-compact:
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --release --out $(BUILD_DIR)/signoff/release_compact
 
 # picture of the routed layout; doc/images/routed.png is a copy of its output
 picture-final: $(FLOW_WORK)/final.def

@@ -22,8 +22,9 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place_compact.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_compact.tcl
 
 # clock tree: leaves of six loads at most, repeaters every 300 um, each
-# SRAM clocked at a designed lead over its capture registers
+# SRAM clocked at a designed lead over its capture registers, then weak
+# signal drivers sized up
 export CTS_CLUSTER_SIZE = 6
 export CTS_BUF_DISTANCE = 300
-export POST_CTS_TCL = $(FLOW_DIR)/cts_repair_fast.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair_compact.tcl
 export SETUP_SLACK_MARGIN = 0.2

@@ -80,6 +80,14 @@ puts "SRAM read nets buffered: $buffered"
 # slow corner's 1.12 times the nominal wire capacitance.
 set_max_capacitance 0.3 [current_design]
 repair_design -cap_margin 25 -slew_margin 25 -verbose
+
+# A configuration may ask for weak drivers to be sized up on the routed
+# wires: the repair above buffers long nets with the weakest buffer, which
+# can then sit on a path that met before.
+if {[info exists ::env(ECO_DRIVER_SIZING)] && $::env(ECO_DRIVER_SIZING) eq "1"} {
+  set ::env(DRIVER_SIZING_ROUTED) 1
+  source [file join [file dirname [file normalize [info script]]] size_drivers.tcl]
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 
 # new and resized cells are legalized; every cell already in place stays

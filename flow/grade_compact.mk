@@ -8,9 +8,12 @@ COMPACT_VARIABLES = BUILD_DIR=$(COMPACT_BUILD_DIR) \
   SYNTH_DIR=$(PROJECT_DIR)/build/synth \
   FLOW_CONFIG=$(PROJECT_DIR)/flow/config_compact.mk \
   SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) \
+  FLOORPLAN_CHECK_FLAGS="--target compact --pin-order-from $(PROJECT_DIR)/build/flow/placed.def" \
   GRADE_FLOORPLAN_SCRIPTS="$(addprefix $(PROJECT_DIR)/flow/,config_compact.mk macro_place_compact.tcl)" \
   GRADE_PLACE_SCRIPTS="$(PROJECT_DIR)/flow/place_compact.tcl" \
-  GRADE_CTS_SCRIPTS="$(PROJECT_DIR)/flow/cts_repair_fast.tcl"
+  GRADE_CTS_SCRIPTS="$(addprefix $(PROJECT_DIR)/flow/,cts_repair_fast.tcl cts_repair_compact.tcl size_drivers.tcl)" \
+  GRADE_ECO_SCRIPTS="$(PROJECT_DIR)/flow/size_drivers.tcl" \
+  ECO_DRIVER_SIZING=1
 
 compact-%:
 	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(COMPACT_VARIABLES) $*

@@ -106,7 +106,12 @@ if {![llength [all_clocks]]} {
 if {[est::wire_signal_capacitance $slow_scene] <= 0} {
   error "size_drivers: no wire capacitance is set for signal nets"
 }
-estimate_parasitics -placement
+# On a routed layout the caller has read the extracted wires, and it
+# legalizes the sized cells itself with the others held in place.
+set routed [expr {[info exists ::env(DRIVER_SIZING_ROUTED)] && $::env(DRIVER_SIZING_ROUTED) eq "1"}]
+if {!$routed} {
+  estimate_parasitics -placement
+}
 
 # At 0.4 ns the cells' slow tables pass 60 fF per unit of drive. Placement
 # estimates read these long nets about a fifth lighter than sign-off, so a
@@ -126,10 +131,12 @@ lassign [worst_driver_slew $drivers $slew_bound] worst_before above_before
 set original {}
 set kept {}
 set added_area 0.0
-foreach round {1 2} {
+foreach round [expr {$routed ? {1} : {1 2}}] {
   set added_area [expr {$added_area + [size_above $slew_bound $hold_margin original kept]}]
-  detailed_placement
-  estimate_parasitics -placement
+  if {!$routed} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }
 lassign [worst_driver_slew [signal_drivers] $slew_bound] worst_after above_after
 
