@@ -12,7 +12,9 @@ worked through the same way, rows 14 to 16 before its RTL and row 17 when
 its layout was planned. The speed grade ``rccb_fast`` at 135 MHz, rows 18 to
 25, was worked through from the timing of the base's flow rerun at the new
 period (run ``fast_1``), before the grade's own layout scripts were
-written.
+written. The compact derivative ``rccb_compact``: rows 26 to 30 come from
+the review of its plan, before its layout; rows 31 to 34 from its first
+runs (``compact_1`` to ``compact_3``) and the base's released layouts.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +150,48 @@ written.
      - medium
      - Setup is repaired to a margin of 0.2 ns after the tree. On run ``fast_2`` the flow's extraction read +0.180 ns after the routed ECO and sign-off +0.169 ns, since the worst paths there have short wires; a setup repair in the routed ECO against the extraction scaled as sign-off scales it was kept in reserve and not needed.
      - ``rccb_fast`` sign-off (slack), run records ``fast_1`` and ``fast_2``
+   * - 26
+     - Channel E2 in equal channels: 393.66 um of channel height in three give 131.2 um each, 437 Metal3 and Metal5 tracks after the global router's 0.3 adjustment. E2 carries the CR0 and CR1 read and write words, addresses and controls and the 76 pixel outputs, about 356 wires, 81 % of them, beside two fenced capture strips; W2 about 282.
+     - high
+     - Unequal channels: W2 and E2 156.42 um (521 tracks, 68 % for 356 wires), W1 and E1 133.74 um, W3 and E3 102.06 um (one SRAM each). Logic is kept out of W2 and E2 between their capture strips in global placement, and moved logic goes to W1, E1, W3 and E3 only.
+     - global route overflow per channel (``scripts/channel_report.py``, run records ``compact_1`` to ``compact_4``); ``rccb_compact`` sign-off (routing)
+   * - 27
+     - The limits cap the die area and the ratio but fix no outline, so each layout run could choose another, and the chip's floorplan with it.
+     - medium
+     - The outline is derived once on the row and site grid (360 rows, 4,561 sites, 2,249.76 x 1,421.28 um) and held in the configuration; the derivation is in the specification, section Compact derivative.
+     - ``rccb_compact`` sign-off (goals die_area_um2 and die_aspect_ratio); floorplan check's compact target set (outline, SRAM slots)
+   * - 28
+     - The 104 south pins at the base's 6.0 um pitch span 618 um, against 620 um between the SRAM columns, and the base's floorplan check holds utilization to 50 to 60 %, where the compact starts at 68 %.
+     - medium
+     - South pitch 5.76 um (593.28 um). The floorplan check has a target set of the compact's own: SRAM slots, channel windows, utilization 70 to 77 % on the placed layout, die within the cap and the ratio window, the south pitch, and every pin on the base's edge in the base's order.
+     - ``make compact-floorplan-check`` in the test command; ``floorplan-check-test`` (a compact case with each target broken)
+   * - 29
+     - Four sign-off runs side by side: three reached about 29 GB before DRC and about 40 GB at their peak, of the machine's 47 GB.
+     - high
+     - ``make signoff`` runs at most three at once: the compact derivative's run starts when the base's ends. The peak and the wall time of the first full run are in its run record.
+     - run record ``full_8`` (memory sampled every 30 s)
+   * - 30
+     - Timing models of the scan shift mode written from the shift sign-off constraints carry no arc on ``scan_en``, which those constraints hold by case analysis, and named as today they would overwrite the function models.
+     - medium
+     - The shift models come from constraints of their own (constraints/models) that leave ``scan_en`` free and hold ``test_mode`` at 1 and both resets inactive; each model's library and file name carries its mode.
+     - ``make views`` (read-back check of both modes at every corner); ``views-test`` (a shift model without ``scan_en`` arcs fails)
+   * - 31
+     - Legalization treats a placement density limit as a full blockage. With the limit over W2 and E2 kept, the tie cells, leaf clock buffers and scan enable buffers of the capture registers were pushed into the central area, each with a net back through the channel's mouth: 829 nets across E2's mouth against 521 tracks, and global route ended with 40,953 tracks of overflow (run ``compact_1``).
+     - high
+     - The limit is taken off after global placement, before legalization. Run ``compact_2``: 281 nets across E2's mouth, 13 gcell edges over the adjusted capacity in the whole die, all with free tracks.
+     - global route (``make compact-global_route``); run records ``compact_1`` and ``compact_2``
+   * - 32
+     - Setup repair after the tree sizes weak drivers further down on paths that meet, and nothing upsizes them again: both released layouts' worst paths spend about 0.9 ns in one ``sg13g2_buf_1`` on about 200 fF (run record ``drivers_1``). The routed ECO's capacitance repair then buffers long nets with ``sg13g2_buf_1``: with the post-tree sizing alone, the ECO took setup from +1.109 to +0.095 ns (run ``compact_3``).
+     - high
+     - Every signal buffer and inverter above 0.4 ns of slew at the slow corner is sized up within its family after the tree and again in the routed ECO.
+     - run records ``drivers_1``, ``compact_3`` and ``compact_4``; ``rccb_compact`` sign-off (slack)
+   * - 33
+     - Channel W1 is the fullest: logic placed in it serves LB0, LB1 and the window, and 390 nets cross its mouth against 446 tracks (87 %).
+     - low
+     - None needed: global route left 3 gcells of W1 over the adjusted capacity by 4 tracks, and detailed routing ends clean. Left as the first place to look in a later change.
+     - ``rccb_compact`` sign-off (routing, drc)
+   * - 34
+     - The compact's pins stand elsewhere than the base's and its clock insertion differs, so a chip cannot take it into the base's place or balance its tree to the base's models.
+     - medium
+     - Its own views (abstract, pin and supply tables, timing models per mode and corner); the integration guide gives its outline, pin spans and insertion per corner.
+     - ``make views`` (``rccb_compact``)

@@ -35,15 +35,22 @@ checkout small, but a plain folder serves):
 - ``make fast-place fast-early fast-floorplan-check``: the speed grade's
   synthesis at 7.407 ns and its flow through global placement, ``signoff run
   --early`` on its placed DEF, and its floorplan check against the base's
-  pins.
+  pins;
+- ``make compact-place compact-early compact-floorplan-check``: the compact
+  derivative's flow through global placement on the base's netlist,
+  ``signoff run --early`` on its placed DEF, and its floorplan check with its
+  own target set and the base's pin order;
+- ``make size-drivers-test``: the driver sizing on the base's placed layout,
+  and its refusal to run without Liberty, a slow corner, buffer cells,
+  clocks or wire values.
 
 ``.ci/run`` checks and installs what these use and calls ``make test``.
 
 ``make signoff`` builds the base from the same committed files to GDS, the
 ECO on its routed layout (``eco-src``, ``eco-changes-test``, ``eco-patch``,
-``eco-equivalence``, ``eco-gates``) and the speed grade (below), runs the
-scan shift and the four-state reset run on every final netlist, the three
-sign-off runs side by side, and ``scripts/layout_targets.py`` for the targets
+``eco-equivalence``, ``eco-gates``), the speed grade and the compact
+derivative (below), runs the scan shift and the four-state reset run on
+every final netlist, the four sign-off runs, at most three at a time, and ``scripts/layout_targets.py`` for the targets
 that the command does not judge (utilization, outline ratio, clock skew and
 insertion delay at every corner). Most of its time is the DRC deck.
 ``make signoff SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``.
@@ -82,6 +89,31 @@ equivalence), then the three sign-off runs side by side with a log each in
 ``build/signoff/`` (``full.log``, ``eco.log``, ``fast.log``), and the layout
 targets of each (``layout_targets*.txt``; for the grade with its SRAM leads
 and leaf loads). ``make release-fast`` runs the release bars on the grade.
+
+
+Compact derivative
+==================
+
+``make compact-TARGET`` runs any target of the flow for the compact
+derivative ``rccb_compact`` in ``build/compact/`` on the base's netlist and
+constraints, with its own layout configuration (``flow/config_compact.mk``:
+outline, channel heights, south pin pitch), macro placement with the
+middle channels' density limit (``flow/macro_place_compact.tcl``), the
+limit's removal after global placement (``flow/place_compact.tcl``), the
+speed grade's clock tree script followed by the driver sizing
+(``flow/cts_repair_compact.tcl``, ``flow/size_drivers.tcl``), the driver
+sizing again in the routed timing ECO, and its sign-off configuration
+(``signoff/rccb_compact.toml``). ``make compact-floorplan-check`` holds the
+placed layout to the compact's target set and the base's pin order;
+``make compact-clock-tree-report`` and ``make compact-equivalence-final`` are
+as for the grade. ``scripts/channel_report.py DEF [CONGESTION_REPORT]``
+gives the nets across each channel's mouth against its tracks, the global
+router's overflow per channel and the routed length of the SRAM buses.
+
+In ``make signoff`` the compact derivative's layout is built beside the
+ECO's and the grade's, and its sign-off run starts when the base's ends, so
+that no more than three run at once (``compact.log``). ``make
+release-compact`` runs the release bars on it.
 
 
 The ECO
