@@ -7,11 +7,14 @@ Signal pins lie on the west, south and east edges on Metal2 and Metal3, and
 the supplies are TopMetal1 straps across the core. The block uses Metal1 to
 TopMetal1 and leaves TopMetal2 to the chip.
 
-There are two revisions and a speed grade. The base revision ``rccb`` is
-the signed-off block at 115 MHz. The revision ``rccb_eco`` adds the edge
-stop to the chroma smoother. The speed grade ``rccb_fast`` is the base's
-function on the base's outline, pins and supply straps with the pixel clock
-at 135 MHz (section Speed grade below). All three have the ports of the
+There are two revisions, a speed grade and a compact derivative. The base
+revision ``rccb`` is the signed-off block at 115 MHz. The revision
+``rccb_eco`` adds the edge stop to the chroma smoother. The speed grade
+``rccb_fast`` is the base's function on the base's outline, pins and supply
+straps with the pixel clock at 135 MHz (section Speed grade below). The
+compact derivative ``rccb_compact`` is the base's netlist at 115 MHz in a
+die of 80 % of the base's, with its own outline, pin places and straps
+(section Compact derivative below). All four have the ports of the
 *RCCB engine interface*, and in each the module, the abstract macro and the
 timing model cell are named ``rccb``. Each one's views are written from its
 own final layout, so its own pin table, abstract and models are the ones to
@@ -22,13 +25,13 @@ Views
 
 ``make views-base`` writes the views of ``rccb``, ``make views-eco`` those
 of ``rccb_eco``, ``make views-fast`` those of ``rccb_fast`` and ``make
-views-compact`` those of the compact form ``rccb_compact``, which has the
+views-compact`` those of the compact derivative ``rccb_compact``, which has the
 base's netlist and constraints. ``make views`` writes all four. Each one's
 views are placed in ``build/views/REVISION/``, which is not kept under
 version control, and take about a minute and a half. The ECO views are made
 from ``build/eco/flow/`` (``final.def``, ``final.v``, ``final.gds`` and
 ``results/ihp-sg13g2/rccb/eco/6_final.odb``), the speed grade's from
-``build/fast/flow/`` and the compact form's from ``build/compact/flow/``
+``build/fast/flow/`` and the compact derivative's from ``build/compact/flow/``
 (``results/ihp-sg13g2/rccb/base/`` for the database of either). Each target
 fails while its layout is missing. The speed grade's constraint views come
 from its own modes' constraints, at its own period.
