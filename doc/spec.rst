@@ -649,3 +649,125 @@ base:
    * - hclk
      - 0.635 / 0.428 / 0.316 ns
      - 0.594 / 0.384 / 0.269 ns
+
+Compact derivative
+==================
+
+The compact derivative ``rccb_compact`` is the base's netlist at the base's
+clocks (``pix_clk`` 115 MHz, ``hclk`` 50 MHz, scan shift 25 MHz) in a die of
+at most 80 % of the base's, 3,197,834 um2, for a chip with less room for
+the engine. The function, the ports, the port budgets of section Clocking,
+the 8.0 ns bound on crossings and reset inputs, Metal1 to Metal5 for
+signals, the TopMetal1 supply straps as the block's supply pins, the static
+drop limit of 3 % and the latency are those of the base.
+
+Outline
+-------
+
+The die area is capped and the width over height must lie between 1.55 and
+1.65. The outline is derived once, on the row and site grid, and held:
+
+* The core keeps the base's 30.24 um margins on each side, so the die is
+  the core plus 60.48 um in each direction.
+* The five strips of a column take 956.7 um of the core height and the two
+  stacked pairs 5.22 um each, so 360 rows (1,360.80 um) leave 393.66 um
+  for three channels. 361 rows would give the channels 3.78 um more but
+  take about 6 um from the central area under the cap.
+* A die 1,421.28 um high may be at most 3,197,834 / 1,421.28 = 2,249.97 um
+  wide. Less the margins that is 2,189.49 um of core, 4,561 whole sites
+  of 0.48 um (2,189.28 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core
+     - 2,189.28 x 1,360.80 um (360 rows, 4,561 sites), from (30.24, 30.24)
+   * - die
+     - 2,249.76 x 1,421.28 um, 3,197,539 um2 (79.99 % of the base's), 1.583:1
+   * - starting utilization
+     - 68.0 % (the base: 54 %)
+   * - central area
+     - 620.00 um wide, 0.844 mm2 (the base: about 900 um)
+
+The standard cells of the frozen netlist (0.526 mm2) and the ten SRAMs
+(1.501 mm2) fill 68 % of the core at the start.
+
+Arrangement and channels
+------------------------
+
+The arrangement is the base's (section Floorplan): two columns of five
+strips at the west and east ends, each SRAM turned so that its pin edge
+faces a channel, the capture and input registers fenced along that edge,
+and the logic between the columns in data-flow order, with the smoothing
+loop in its placement region. The SRAM columns stand at x = 30.24 um and
+1,434.72 um, the strips of both columns at y = 1,198.26, 873.18, 676.62,
+328.86 and 132.30 um from the top.
+
+The channels are not equal. W2 and E2 carry the most wires: E2 the CR0 and
+CR1 read and write words, addresses and controls and the 76 pixel output
+pins (about 356 wires), W2 the LB2 and LB3 words and the pixel input (about
+282), each beside two fenced capture strips. In three equal channels of
+131.2 um, E2's wires would take about 81 % of the 437 Metal3 and Metal5
+tracks left after the global router's 0.3 adjustment; at 156.42 um they
+take 68 % of 521. W3 and E3 face one SRAM each
+(CR2 and CD2) and W1 and E1 two. So W2 and E2 are widened and W3 and E3
+cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Height
+     - Faces
+   * - W1, E1
+     - 133.74 um
+     - LB0 and LB1, CD0 and CD1
+   * - W2, E2
+     - 156.42 um
+     - LB2 and LB3 with the pixel input, CR0 and CR1 with the pixel output
+   * - W3, E3
+     - 102.06 um
+     - CR2, CD2
+
+The central area (0.844 mm2) cannot hold all the logic at a density that
+routes, so the placer may put logic in W1, E1, W3 and E3, beside the SRAMs
+that it serves. Global placement keeps logic out of W2 and E2 between their
+capture strips (a density limit of 20 %). The limit is taken off before
+legalization, so that the tie cells, scan enable buffers and leaf clock
+buffers of the capture registers stand beside them rather than in the
+central area.
+
+Pins and grid
+-------------
+
+The pins stand on the base's edges in the base's order along each edge:
+the pixel input, ``pix_clk`` and ``pix_rst_n`` (34 pins) on the west edge at
+the height of W2, the pixel output (76) on the east edge at the height of
+E2, and the register port, ``hclk``, ``hresetn`` and the test ports (104) on
+the south edge within the central span. The south pins take a pitch of
+5.76 um (593.28 um), since the base's 6.0 um would span 618 um of the
+620 um between the columns. The grid keeps the base's pattern on the new
+outline: Metal1 rails, Metal5 straps across the core and over every SRAM,
+TopMetal1 straps as the supply pins, TopMetal2 left to the chip.
+
+Clock tree
+----------
+
+The tree is of the speed grade's kind (section Speed grade): repeaters every
+300 um, leaves of at most six loads for both clocks, and each SRAM joined at
+the first tree net that arrives at least 0.45 ns before its capture
+registers' mean clock at the slow corner. After the tree and again in the
+routed timing ECO, every signal buffer and inverter whose output slew at the
+slow corner exceeds 0.4 ns is sized up within its family, since the
+post-tree repair sizes such drivers down on paths that meet and the ECO
+buffers long nets with the weakest buffer.
+
+Budgets
+-------
+
+The budgets are the base's (section Clocking) at 8.695 ns. The SRAM lead of
+0.45 ns adds to the read's 1.2 ns for skew and wire and comes off the
+address and data paths into the SRAMs, which have over 5 ns to spare. The
+smoothing loop keeps the base's placement target of 1.0 ns.

@@ -178,15 +178,17 @@ $(FLOW_WORK)/routed.def: $(FLOW_WORK)/route.sha256
 eco: $(FLOW_WORK)/eco.def
 
 ECO_SCRIPTS = $(LAYOUT_PARASITICS) $(PROJECT_DIR)/flow/eco_hold.tcl $(GRADE_ECO_SCRIPTS)
+# hold margin of the routed ECO's repair; a form may ask for more
+ECO_HOLD_MARGIN ?= 0.05
 
 $(FLOW_WORK)/eco.sha256: $(FLOW_WORK)/routed.def FORCE
-	$(call update_checksums,$@,$(FLOW_WORK)/route.sha256 $(ECO_SCRIPTS))
+	$(call update_checksums,$@,$(FLOW_WORK)/route.sha256 $(ECO_SCRIPTS),hold margin $(ECO_HOLD_MARGIN))
 
 $(FLOW_WORK)/eco.def: $(FLOW_WORK)/eco.sha256
 	rm -f $(RESULTS)/5_4_* $(RESULTS)/6_*
 	STAGE_DB=$(RESULTS)/5_route.odb STAGE_SPEF=$(FLOW_WORK)/route_timing.spef ECO_DB=$(RESULTS)/5_4_eco.odb STAGE_SDC=$(RESULTS)/5_route.sdc \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_NAME=$(SRAM_NAME) LAYER_PARASITICS_FILE=$(LAYOUT_PARASITICS) \
-	  HOLD_SLACK_MARGIN=0.05 FILL_CELLS="$(ECO_FILL_CELLS)" REPORTS_DIR=$(FLOW_WORK) \
+	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="$(ECO_FILL_CELLS)" REPORTS_DIR=$(FLOW_WORK) \
 	  $(call run_layout_script,$(PROJECT_DIR)/flow/eco_hold.tcl) > $(FLOW_WORK)/eco.log 2>&1 || { tail -20 $(FLOW_WORK)/eco.log; exit 1; }
 	@grep -E "^(before|nets routed)" $(FLOW_WORK)/eco.log
 	$(call export_stage,$(RESULTS)/5_4_eco.odb,$@,$(RESULTS)/5_route.sdc,extraction,$(FLOW_WORK)/eco_timing.rpt)

@@ -13,7 +13,8 @@ COMPACT_VARIABLES = BUILD_DIR=$(COMPACT_BUILD_DIR) \
   GRADE_PLACE_SCRIPTS="$(PROJECT_DIR)/flow/place_compact.tcl" \
   GRADE_CTS_SCRIPTS="$(addprefix $(PROJECT_DIR)/flow/,cts_repair_fast.tcl cts_repair_compact.tcl size_drivers.tcl)" \
   GRADE_ECO_SCRIPTS="$(PROJECT_DIR)/flow/size_drivers.tcl" \
-  ECO_DRIVER_SIZING=1
+  ECO_DRIVER_SIZING=1 \
+  ECO_HOLD_MARGIN=0.1
 
 compact-%:
 	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(COMPACT_VARIABLES) $*
