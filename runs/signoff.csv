@@ -20,6 +20,27 @@ rccb,setup_slack_ns,0.67392
 rccb,synth_cells,32084
 rccb,timed_endpoints,24435
 rccb,wire_length_um,2.37376e+06
+rccb_compact,bench_activity_end_ns,740502
+rccb_compact,bench_activity_start_ns,360
+rccb_compact,bench_cycles,85193
+rccb_compact,bench_latency_offset_max_cycles,24
+rccb_compact,bench_latency_offset_min_cycles,24
+rccb_compact,bench_out_pixels_per_cycle,2
+rccb_compact,cell_area_um2,711773
+rccb_compact,core_area_um2,2.97917e+06
+rccb_compact,die_area_um2,3.19754e+06
+rccb_compact,die_aspect_ratio,1.58291
+rccb_compact,excepted_endpoints,632
+rccb_compact,exceptions,14
+rccb_compact,hold_slack_ns,0.109416
+rccb_compact,latency_offset_spread_cycles,0
+rccb_compact,max_delays_ns,8
+rccb_compact,period_ns,8.695
+rccb_compact,power_mw,66.0137
+rccb_compact,setup_slack_ns,0.500711
+rccb_compact,synth_cells,32084
+rccb_compact,timed_endpoints,24435
+rccb_compact,wire_length_um,2.41916e+06
 rccb_eco,bench_activity_end_ns,740502
 rccb_eco,bench_activity_start_ns,360
 rccb_eco,bench_cycles,85193
