@@ -502,6 +502,75 @@ block for the pixel inputs and 3.207 ns for the outputs (specification,
 section Speed grade). Latency stays ``5 P + 24`` cycles, shorter in time by
 the ratio of the periods.
 
+Compact derivative
+==================
+
+``rccb_compact`` is the base's function, netlist, clocks, constraints and
+port budgets in a smaller die, for a chip with less room for the engine.
+It has the ports of the *RCCB engine interface* and its pins stand on the
+base's edges in the base's order along each edge, but the outline, the pin
+places and the supply straps are its own, so it takes a place of its own in
+the chip's floorplan and grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rccb``
+     - ``rccb_compact``
+   * - outline
+     - 2,511.84 x 1,591.38 um, 3.997 mm2
+     - 2,249.76 x 1,421.28 um, 3.198 mm2
+   * - core, from (30.24, 30.24)
+     - 2,451.36 x 1,530.90 um
+     - 2,189.28 x 1,360.80 um
+   * - west pins, Metal3 (34)
+     - y 627.48 to 766.08, 4.20 um pitch
+     - y 543.06 to 653.94, 3.36 um pitch
+   * - south pins, Metal2 (104)
+     - x 946.56 to 1,564.80, about 6.0 um pitch
+     - x 828.00 to 1,421.28, 5.76 um pitch
+   * - east pins, Metal3 (76)
+     - y 633.78 to 759.78, 1.68 um pitch
+     - y 551.04 to 645.54, 1.26 um pitch
+   * - TopMetal1 supply straps, 4.0 um wide
+     - 49 VDD at x = 35.24 + 50 n, 49 VSS at x = 60.24 + 50 n
+     - 44 VDD at x = 35.24 + 50 n, 44 VSS at x = 60.24 + 50 n (n = 0 to 43), y 30 to 1,391 um
+
+The west and east pins face channels W2 and E2, the south pins the span
+between the SRAM columns (x 814.72 to 1,434.72 um). The pin and supply
+tables of its views give each shape. As for the base, the abstract closes
+Metal1 to TopMetal1 over the whole outline, pins aside, and TopMetal2 is
+left to the chip, which joins the straps by TopVia2.
+
+What the chip takes from the compact's own views: the abstract, netlist,
+GDS, timing models of both modes at each corner and parasitics. The clocks,
+port delays, crossing bound and latency are the base's. The chip's clock
+tree balances to the compact's insertion delay, which differs from the
+base's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``rccb``
+     - ``rccb_compact``
+   * - pix_clk
+     - 2.550 / 1.591 / 1.065 ns
+     - 1.775 / 1.125 / 0.767 ns
+   * - hclk
+     - 0.635 / 0.428 / 0.316 ns
+     - 0.574 / 0.372 / 0.259 ns
+
+These are the mean clock arrivals at the block's registers, slow / typical
+/ fast, from sign-off run ``full_8`` of ``rccb_compact`` and run ``full_6`` of
+the base; the port budgets of section Port budgets count from them.
+
+Every SRAM is clocked ahead of its capture registers by 0.47 to 0.57 ns at
+the slow corner (*RCCB color reconstruction engine specification*, section
+Compact derivative). Every clock leaf keeps at least two of its eight places
+free, 3,569 places on the pix_clk leaves and 101 on the hclk leaves in all.
+
 Latency and the statistics path
 ===============================
 

@@ -762,7 +762,24 @@ registers' mean clock at the slow corner. After the tree and again in the
 routed timing ECO, every signal buffer and inverter whose output slew at the
 slow corner exceeds 0.4 ns is sized up within its family, since the
 post-tree repair sizes such drivers down on paths that meet and the ECO
-buffers long nets with the weakest buffer.
+buffers long nets with the weakest buffer. The routed ECO repairs hold to
+0.1 ns (the base's 0.05 ns left a scan input at +0.050 ns at sign-off).
+
+Mean clock insertion delay at the block's registers, slow / typical /
+fast, from sign-off run ``full_8`` against run ``full_6`` of the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - rccb
+     - rccb_compact
+   * - pix_clk
+     - 2.550 / 1.591 / 1.065 ns
+     - 1.775 / 1.125 / 0.767 ns
+   * - hclk
+     - 0.635 / 0.428 / 0.316 ns
+     - 0.574 / 0.372 / 0.259 ns
 
 Budgets
 -------
