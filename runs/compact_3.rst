@@ -10,8 +10,9 @@ path below the hold margin, and legalized. The reason is in run record
 ``rebuffer`` cells, the repair after the tree takes some of them down to
 drive 1 on paths that meet, and nothing sizes them up again. Built with
 ``make compact-final`` in a build folder of its own
-(``COMPACT_BUILD_DIR``); floorplan and placement are those of
-``compact_2``.
+(``COMPACT_BUILD_DIR``) from the working tree, before commit
+``5689608``, which also sizes drivers in the ECO (run ``compact_4``);
+floorplan and placement are those of ``compact_2``.
 
 ::
 

@@ -2,7 +2,7 @@ Driver sizing, run drivers_1: weak buffers on the SRAM read side
 =================================================================
 
 The released layouts of commit ``7750026`` were read stage by stage, and
-``flow/size_drivers.tcl`` (commit ``7b64ef1``) was run on a copy of the speed
+``flow/size_drivers.tcl`` (commit ``a5c389a``) was run on a copy of the speed
 grade's post-tree database ``4_1_cts.odb`` with ``4_cts.sdc``, both corners,
 placement estimates and a hold margin of 0.1 ns. Four threads.
 

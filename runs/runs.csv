@@ -25,4 +25,9 @@ full_7,d19f5c4,sign-off of rccb (clean checkout),0.674,0.000,0.067,,0,2216242
 full_7_eco,d19f5c4,sign-off of rccb_eco (clean checkout),0.675,0.000,0.068,,0,2220771
 full_7_fast,d19f5c4,sign-off of rccb_fast (clean checkout),0.169,0.000,0.075,,0,2203910
 release_fast_2,d19f5c4,release sign-off of rccb_fast (clean checkout),0.169,0.000,0.075,,0,2203910
-drivers_1,7b64ef1,post-tree driver sizing of rccb_fast (placement estimate),0.196,0.000,0.101,,,2204784
+drivers_1,a5c389a,post-tree driver sizing of rccb_fast (placement estimate),0.196,0.000,0.101,,,2204784
+compact_1,57a2474,global route of rccb_compact failed (middle channels blocked through legalization),0.614,0.000,0.077,40953,,
+compact_2,57a2474,sign-off of rccb_compact (no record row yet),0.316,0.000,0.050,13,0,2203721
+compact_3,uncommitted,flow of rccb_compact to the routed ECO (drivers sized after the tree),0.095,0.000,0.096,13,,
+compact_4,5689608,sign-off of rccb_compact (drivers sized after the tree and in the ECO),0.499,0.000,0.049,13,0,2207508
+compact_5,f9cc7f1,sign-off of rccb_compact (ECO hold margin 0.1 ns; record written),0.501,0.000,0.109,13,0,2212797
