@@ -670,8 +670,9 @@ The die area is capped and the width over height must lie between 1.55 and
 * The core keeps the base's 30.24 um margins on each side, so the die is
   the core plus 60.48 um in each direction.
 * The five strips of a column take 956.7 um of the core height and the two
-  stacked pairs 5.22 um each, so 360 rows (1,360.80 um) leave 393.66 um
-  for three channels. 361 rows would give the channels 3.78 um more but
+  stacked pairs 5.22 um each, so 360 rows (1,360.80 um) leave 393.66 um,
+  of which the three channels keep 392.22 um once the strips are snapped to
+  the rows. 361 rows would give the channels 3.78 um more but
   take about 6 um from the central area under the cap.
 * A die 1,421.28 um high may be at most 3,197,834 / 1,421.28 = 2,249.97 um
   wide. Less the margins that is 2,189.49 um of core, 4,561 whole sites
