@@ -31,3 +31,9 @@ compact_2,57a2474,sign-off of rccb_compact (no record row yet),0.316,0.000,0.050
 compact_3,uncommitted,flow of rccb_compact to the routed ECO (drivers sized after the tree),0.095,0.000,0.096,13,,
 compact_4,5689608,sign-off of rccb_compact (drivers sized after the tree and in the ECO),0.499,0.000,0.049,13,0,2207508
 compact_5,f9cc7f1,sign-off of rccb_compact (ECO hold margin 0.1 ns; record written),0.501,0.000,0.109,13,0,2212797
+release_compact_1,f9cc7f1,release sign-off of rccb_compact (development build of compact_5),0.501,0.000,0.109,13,0,2212797
+full_8,7194469,sign-off of rccb (clean checkout of all four),0.674,0.000,0.067,,0,2216242
+full_8_eco,7194469,sign-off of rccb_eco (clean checkout of all four),0.675,0.000,0.068,,0,2220771
+full_8_fast,7194469,sign-off of rccb_fast (clean checkout of all four),0.169,0.000,0.075,,0,2203910
+full_8_compact,7194469,sign-off of rccb_compact (clean checkout of all four),0.501,0.000,0.109,13,0,2212797
+release_compact_2,7194469,release sign-off of rccb_compact (clean checkout),0.501,0.000,0.109,13,0,2212797
