@@ -124,8 +124,8 @@ grade's and the compact derivative's flows through global placement with
 their early and floorplan checks, the driver sizing's refusal test, and the
 project's checks on bad inputs. `.ci/run` installs what these use and calls
 `make test`; a run from an empty `build/` in a fresh clone with an empty
-`HOME` took 12.9 minutes on commit `ec4ec70`, and 20.8 minutes on commit
-`1c3abaf` beside a clean-checkout `make signoff`.
+`HOME` took 9.5 minutes on commit `e5a30f1` alone, and 20.8 minutes on
+commit `1c3abaf` beside a clean-checkout `make signoff`.
 [doc/flow.rst](doc/flow.rst) lists every make target, `make signoff` and
 `make views` among them.
 
