@@ -14,7 +14,25 @@ read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $platform_dir/lef/$sram.lef
 
 # scan flops come in at the floorplan, hold cells during layout
-set_dont_use {sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
+set barred {sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
+
+# The mapping of a metal-only ECO takes only the masters that the spare
+# cells offer (SYNTH_SPARE_MASTERS, the layout's scan flop given as its
+# plain twin); the SRAM and the instantiated clock gate stay as they are.
+if {[info exists ::env(SYNTH_SPARE_MASTERS)] && $::env(SYNTH_SPARE_MASTERS) ne ""} {
+  set allowed [concat $::env(SYNTH_SPARE_MASTERS) sg13g2_slgcp_1]
+  set liberty [open $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+  set barred {}
+  foreach {line cell} [regexp -all -inline -line {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} [read $liberty]] {
+    if {[string match sg13g2_* $cell] && $cell ni $allowed} { lappend barred $cell }
+  }
+  close $liberty
+  set barred [lsort -unique $barred]
+  if {[llength $barred] < 50} {
+    error "spare mapping: only [llength $barred] cells barred, the library was not read"
+  }
+}
+set_dont_use $barred
 
 # each tied output gets its own cell, so scan stitching can take it over
 set_tie_cells -per_port
