@@ -45,7 +45,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Placement runs on to 5 % overflow, so that few cells stand over the SRAMs
 # where legalization would have to move them far.
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.05
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Spare cells for metal-only ECOs, from the plan that the trial ECO sized
+# (specification: spare cells), then the scan chains with the spare flops
+# in them. The speed grade and the compact derivative clear SPARE_CELLS.
+export SPARE_CELLS = 1
+export SPARE_PLAN = $(FLOW_DIR)/spare_plan.txt
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 
 # detailed placement and repair
 export HOLD_SLACK_MARGIN = 0.1
@@ -53,8 +58,9 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/sram_outputs.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # clock tree
-# The cells' fanout limit of 8 holds on clock nets too.
-export CTS_CLUSTER_SIZE = 8
+# The cells' fanout limit of 8 holds on clock nets too; leaves of six loads
+# at most keep two places free on each for later changes.
+export CTS_CLUSTER_SIZE = 6
 export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_detach.tcl
 # Port budgets follow the built tree, so timing repair waits for the

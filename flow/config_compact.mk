@@ -3,6 +3,9 @@
 # pins and clock tree.
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
+# no spare cells: the compact derivative stays as released
+export SPARE_CELLS = 0
+
 # floorplan
 # The die may take 80 % of the base's (3,197,834 um2). 360 rows of 3.78 um
 # give a core 1,360.80 um high and, with the base's 30.24 um margins, a die

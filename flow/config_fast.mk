@@ -3,6 +3,9 @@
 # place of the base's where they differ.
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
+# no spare cells: the speed grade stays as released
+export SPARE_CELLS = 0
+
 export VERILOG_FILES = $(PROJECT_DIR)/build/fast/synth/rccb.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/rccb_fast_flow.sdc
 export REPAIR_SDC_FILE = $(PROJECT_DIR)/constraints/rccb_fast_flow.sdc

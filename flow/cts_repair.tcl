@@ -73,3 +73,8 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# weak drivers on met paths, which the repair above leaves or sizes down
+# (the base takes the compact derivative's sizing)
+source $::env(FLOW_DIR)/size_drivers.tcl
+check_placement -verbose

@@ -11,7 +11,8 @@ FAST_VARIABLES = BUILD_DIR=$(FAST_BUILD_DIR) \
   SIGNOFF_CONFIG=$(FAST_SIGNOFF_CONFIG) \
   GRADE_FLOORPLAN_SCRIPTS="$(PROJECT_DIR)/flow/config_fast.mk" \
   GRADE_CTS_SCRIPTS="$(PROJECT_DIR)/flow/cts_repair_fast.tcl" \
-  FLOORPLAN_CHECK_FLAGS="--report-utilization --pins-from $(PROJECT_DIR)/build/flow/placed.def"
+  FLOORPLAN_CHECK_FLAGS="--report-utilization --pins-from $(PROJECT_DIR)/build/flow/placed.def" \
+  ECO_DRIVER_SIZING=0
 
 fast-%:
 	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(FAST_VARIABLES) $*

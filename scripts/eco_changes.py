@@ -2,7 +2,9 @@
 """Changes of a revision against the routed base, and the patch that adds
 them.
 
-usage: eco_changes.py BASE_SYNTH ECO_SYNTH BASE_FINAL EXPECTED LIBERTY... --list OUT --patch OUT.tcl
+usage: eco_changes.py BASE_SYNTH ECO_SYNTH BASE_FINAL EXPECTED LIBERTY... --list OUT --patch OUT.tcl [--json OUT.json]
+
+The JSON form holds the same patch for the scripts of the metal-only ECO.
 
 Exits 1 where the new registers and changed cones differ from EXPECTED.
 """
@@ -10,6 +12,7 @@ Exits 1 where the new registers and changed cones differ from EXPECTED.
 import argparse
 import ast
 import hashlib
+import json
 import random
 import re
 import subprocess
@@ -456,6 +459,7 @@ def main():
     parser.add_argument("liberty", nargs="+")
     parser.add_argument("--list", required=True)
     parser.add_argument("--patch", required=True)
+    parser.add_argument("--json")
     arguments = parser.parse_args()
 
     liberty = read_liberty(arguments.liberty)
@@ -683,6 +687,13 @@ def main():
         for instance, pin, reference in reconnect:
             patch.write(f"  {{{tcl_word(database_name(instance))} {pin} {{{' '.join(net_reference(reference))}}}}}\n")
         patch.write("}\n")
+    if arguments.json:
+        with open(arguments.json, "w") as handle:
+            json.dump({"cells": [{"name": n, "master": c, "pins": dict(p)} for n, c, p in new_cells],
+                       "flops": [{"name": register_name(n), "instance": n, "master": c, "clock": d, "pins": dict(p)}
+                                 for n, c, d, p in flops],
+                       "reconnect": [{"instance": i, "pin": p, "net": r} for i, p, r in reconnect]},
+                      handle, indent=1)
     print(f"patch: {len(new_cells)} gates, {len(flops)} registers, {len(reconnect)} pins reconnected")
     return 0
 
