@@ -30,7 +30,8 @@ CONSTRAINTS = $(sort $(wildcard $(PROJECT_DIR)/constraints/*.sdc))
 FLOW_SDC ?= $(PROJECT_DIR)/constraints/rccb_flow.sdc
 FLOORPLAN_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk geometry.tcl floorplan.tcl scan_swap.tcl pins.tcl \
   loop_region.tcl macro_place.tcl rows.tcl tracks.tcl fastroute.tcl pdn.tcl export.tcl) $(GRADE_FLOORPLAN_SCRIPTS)
-PLACE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk scan_stitch.tcl export.tcl report_place.tcl) $(GRADE_PLACE_SCRIPTS)
+PLACE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk spares.tcl spare_plan.txt scan_stitch.tcl export.tcl report_place.tcl) \
+  $(GRADE_PLACE_SCRIPTS)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES)
@@ -103,8 +104,9 @@ $(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_DIR)/inputs.sha256
 
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef
 
-# a grade may report utilization without a bound and compare its pins
-FLOORPLAN_CHECK_FLAGS ?=
+# a grade may report utilization without a bound and compare its pins; the
+# base counts its spare cells against twice the trial ECO's need
+FLOORPLAN_CHECK_FLAGS ?= --spares $(PROJECT_DIR)/eco/spare_need.txt
 
 floorplan-check: $(FLOW_WORK)/placed.def
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $(FLOORPLAN_CHECK_FLAGS) $(FLOW_CONFIG) $< $(PLATFORM_LEFS)
@@ -119,7 +121,8 @@ ROUTE_CORES = 8
 LAYOUT_ORFS = $(ORFS) LAYER_PARASITICS_FILE=$(LAYOUT_PARASITICS)
 STAGE_REPORT = $(call run_layout_script,$(PROJECT_DIR)/flow/report_layout.tcl)
 DETAIL_PLACE_SCRIPTS = $(LAYOUT_PARASITICS) $(addprefix $(PROJECT_DIR)/flow/,config.mk sram_outputs.tcl place_repair.tcl export.tcl report_layout.tcl) $(GRADE_DETAIL_PLACE_SCRIPTS)
-CTS_SCRIPTS = $(LAYOUT_PARASITICS) $(addprefix $(PROJECT_DIR)/flow/,cts_detach.tcl cts_repair.tcl) $(FLOW_SDC) $(GRADE_CTS_SCRIPTS)
+CTS_SCRIPTS = $(LAYOUT_PARASITICS) $(addprefix $(PROJECT_DIR)/flow/,cts_detach.tcl cts_repair.tcl size_drivers.tcl) $(FLOW_SDC) \
+  $(GRADE_CTS_SCRIPTS)
 GLOBAL_ROUTE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,fastroute.tcl) $(GRADE_GLOBAL_ROUTE_SCRIPTS)
 ROUTE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk)
 
@@ -177,12 +180,16 @@ $(FLOW_WORK)/routed.def: $(FLOW_WORK)/route.sha256
 # timing ECO on the routed design, against extracted wires
 eco: $(FLOW_WORK)/eco.def
 
-ECO_SCRIPTS = $(LAYOUT_PARASITICS) $(PROJECT_DIR)/flow/eco_hold.tcl $(GRADE_ECO_SCRIPTS)
+ECO_SCRIPTS = $(LAYOUT_PARASITICS) $(addprefix $(PROJECT_DIR)/flow/,eco_hold.tcl size_drivers.tcl) $(GRADE_ECO_SCRIPTS)
 # hold margin of the routed ECO's repair; a form may ask for more
 ECO_HOLD_MARGIN ?= 0.05
+# The base sizes weak drivers in the routed ECO as well; the speed grade
+# clears this and the compact derivative sets it in its own variables.
+ECO_DRIVER_SIZING ?= 1
+export ECO_DRIVER_SIZING
 
 $(FLOW_WORK)/eco.sha256: $(FLOW_WORK)/routed.def FORCE
-	$(call update_checksums,$@,$(FLOW_WORK)/route.sha256 $(ECO_SCRIPTS),hold margin $(ECO_HOLD_MARGIN))
+	$(call update_checksums,$@,$(FLOW_WORK)/route.sha256 $(ECO_SCRIPTS),hold margin $(ECO_HOLD_MARGIN) driver sizing $(ECO_DRIVER_SIZING))
 
 $(FLOW_WORK)/eco.def: $(FLOW_WORK)/eco.sha256
 	rm -f $(RESULTS)/5_4_* $(RESULTS)/6_*

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Usage: check_floorplan.py [--target base|compact] [--report-utilization]
-       [--pins-from DEF] [--pin-order-from DEF] CONFIG_MK DEF LEF...
+       [--pins-from DEF] [--pin-order-from DEF] [--spares NEED]
+       CONFIG_MK DEF LEF...
 
 --target picks the targets that the layout is held to, the base's by default;
 --report-utilization prints the utilization with no bound, for a grade whose
@@ -8,7 +9,12 @@ netlist was synthesized at another period on the fixed outline;
 --pins-from DEF asks every pin to stand where that DEF has it, with the same
 layer and shape, for a grade that takes another's place in the chip;
 --pin-order-from DEF asks every pin to be on the edge that DEF has it on and
-in the same order along it, for a derivative with an outline of its own.
+in the same order along it, for a derivative with an outline of its own;
+--spares NEED asks each item of a trial change's need, one a line as
+"item master clock x y" (clock "-" for a gate, place in um), to find two
+spare cells of its master, and for a flop of its clock domain, within
+150 um of its place, no spare serving two items, and counts the layout's
+spares by master and by clock domain.
 CONFIG_MK is read with the files that it includes."""
 
 import os
@@ -73,6 +79,21 @@ SUPPLY_PIN_LAYER = "TopMetal1"
 
 # chains by clock port; the hclk chain is the last one
 CHAIN_CLOCKS = {**{k: "pix_clk" for k in range(8)}, 8: "hclk"}
+
+# Each item of a trial change keeps a second spare in reach, for when a
+# neighbouring item takes its nearest or routes hem it in; the reach (um) is
+# the one the spare plan places its groups by, so that the two agree.
+SPARES_PER_NEED = 2
+SPARE_REACH_UM = 150.0
+# spare cells by group kind; a register group's kind names its flops' clock
+# domain and a generic group's flops are on pix_clk
+SPARE_NAME = re.compile(r"spare_(?:register_(hclk|pix_clk|gated)|arithmetic|generic)_\d+_\w+_\d+$")
+SPARE_TIE_MASTERS = ("sg13g2_tielo", "sg13g2_tiehi", "sg13g2_antennanp")
+FLOP_PREFIXES = ("sg13g2_sdf", "sg13g2_df")
+# clock domains by the clock that a need names
+NEED_CLOCK_DOMAINS = {"hclk": "hclk", "pix_clk": "pix_clk", "u_smoother.u_clock_gate.u_cell": "gated"}
+# need items short of spares that are named, the rest only counted
+SPARE_FAIL_ITEMS = 10
 
 failures = []
 
@@ -201,10 +222,153 @@ def placement(words):
     return None
 
 
+def read_need(path):
+    """(item, master, clock, x, y) a line of a trial change's need"""
+    try:
+        lines = open(path).read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        fail(f"{path}: cannot read the need ({getattr(error, 'strerror', None) or error})")
+        return []
+    need = []
+    listed = 0
+    for number, line in enumerate(lines, 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        listed += 1
+        try:
+            item, master, clock, x, y = words
+            x, y = float(x), float(y)
+        except ValueError:
+            fail(f"{path}:{number}: malformed need line '{line.strip()}'")
+            continue
+        if clock != "-" and clock not in NEED_CLOCK_DOMAINS:
+            fail(f"{path}:{number}: clock {clock} of {item} is in no known domain")
+            continue
+        need.append((item, master, clock, x, y))
+    if not listed:
+        fail(f"{path} lists no need")
+    return need
+
+
+def spare_domain(name, master):
+    """clock domain of a spare flop, None for any other cell"""
+    if not master.startswith(FLOP_PREFIXES):
+        return None
+    match = SPARE_NAME.match(name)
+    if match and match.group(1):
+        return match.group(1)
+    return "pix_clk" if name.startswith("spare_generic_") else None
+
+
+def match_slots(adjacency):
+    """Maximum matching of slots to spares by augmenting paths; adjacency
+    lists each slot's spares, nearest first. Returns the owner slot of each
+    matched spare."""
+    owner = {}
+    for start in range(len(adjacency)):
+        seen = set()
+        # the path so far: each frame's last tried spare is owned by the slot
+        # of the frame above it
+        stack = [[start, 0]]
+        while stack:
+            frame = stack[-1]
+            slot, at = frame
+            if at == len(adjacency[slot]):
+                stack.pop()
+                continue
+            frame[1] += 1
+            spare = adjacency[slot][at]
+            if spare in seen:
+                continue
+            seen.add(spare)
+            if spare in owner:
+                stack.append([owner[spare], 0])
+                continue
+            for slot, at in stack:
+                owner[adjacency[slot][at - 1]] = slot
+            break
+    return owner
+
+
+def check_spares(path, layout, components, dbu):
+    """Each need item's spares within reach, as a b-matching per class of
+    master and clock domain."""
+    spares = {}
+    for name, (master, where) in components.items():
+        if name.startswith("spare_") and master not in SPARE_TIE_MASTERS:
+            spares[name] = (master, spare_domain(name, master), where)
+    need = read_need(path)
+    if not spares:
+        fail(f"{layout} has no spare cells")
+    if not spares or not need:
+        return
+    by_master = defaultdict(int)
+    by_domain = defaultdict(int)
+    for master, domain, _ in spares.values():
+        by_master[master] += 1
+        if master.startswith(FLOP_PREFIXES):
+            by_domain[domain or "-"] += 1
+    print(f"spares in the layout: {len(spares)} cells, "
+          + ", ".join(f"{master} {count}" for master, count in sorted(by_master.items())))
+    print("spare flops in the layout by clock domain: "
+          + (", ".join(f"{domain} {count}" for domain, count in sorted(by_domain.items())) or "none"))
+
+    classes = defaultdict(list)
+    for item in need:
+        classes[(item[1], item[2])].append(item)
+    short = []
+    for (master, clock), items in sorted(classes.items()):
+        domain = NEED_CLOCK_DOMAINS.get(clock)
+        # a gate takes any spare of its master, a flop only one of its domain
+        pool = [(name, where) for name, (spare_master, spare_clock, where) in sorted(spares.items())
+                if spare_master == master and (domain is None or spare_clock == domain)]
+        placed = [(name, where[0] / dbu, where[1] / dbu) for name, where in pool if where is not None]
+        reach = []
+        for _, _, _, x, y in items:
+            near = sorted((((sx - x) ** 2 + (sy - y) ** 2) ** 0.5, name) for name, sx, sy in placed)
+            reach.append(near)
+        adjacency = [[name for distance, name in near if distance <= SPARE_REACH_UM]
+                     for near in reach for _ in range(SPARES_PER_NEED)]
+        owner = match_slots(adjacency)
+        served = defaultdict(int)
+        for slot in owner.values():
+            served[slot // SPARES_PER_NEED] += 1
+        slots = SPARES_PER_NEED * len(items)
+        print(f"spares {master} {clock}: need {len(items)}, {len(pool)} in the layout, "
+              f"{len(owner)} of {slots} within {SPARE_REACH_UM:g} um")
+        if len(owner) < slots:
+            fail(f"spares {master} {clock}: {len(owner)} of {slots} within {SPARE_REACH_UM:g} um")
+        for index, (item, _, _, x, y) in enumerate(items):
+            if served[index] < SPARES_PER_NEED:
+                short.append((item, master, clock, x, y, served[index], reach[index], domain))
+
+    for item, master, clock, x, y, got, near, domain in short[:SPARE_FAIL_ITEMS]:
+        within = sum(1 for distance, _ in near if distance <= SPARE_REACH_UM)
+        detail = f"{got} of {SPARES_PER_NEED} spares within {SPARE_REACH_UM:g} um"
+        if not near:
+            detail += ", no spare of its class in the layout"
+        elif within > got:
+            detail += f", {within - got} more of its class within reach serve other items"
+        elif len(near) > got:
+            detail += f", the next of its class stands {near[got][0]:.1f} um away"
+        else:
+            detail += f", {len(near)} of its class in the layout"
+        if domain is not None:
+            others = sum(1 for spare_master, spare_clock, where in spares.values()
+                         if spare_master == master and spare_clock != domain and where is not None
+                         and ((where[0] / dbu - x) ** 2 + (where[1] / dbu - y) ** 2) ** 0.5 <= SPARE_REACH_UM)
+            if others:
+                detail += f", {others} on other clocks within reach"
+        fail(f"spare for {item} ({master} {clock}) at {x:.1f} {y:.1f}: {detail}")
+    if len(short) > SPARE_FAIL_ITEMS:
+        fail(f"spares: {len(short) - SPARE_FAIL_ITEMS} more need items short of spares")
+
+
 def main(argv):
     report_only = "--report-utilization" in argv
     argv = [word for word in argv if word != "--report-utilization"]
-    options = {"--target": "base", "--pins-from": None, "--pin-order-from": None}
+    options = {"--target": "base", "--pins-from": None, "--pin-order-from": None, "--spares": None}
     for option in options:
         if option in argv:
             at = argv.index(option)
@@ -556,6 +720,9 @@ def main(argv):
     left_out = scan_flops - chained
     if left_out:
         fail(f"{len(left_out)} scan flops are in no chain, such as {sorted(left_out)[0]}")
+
+    if options["--spares"] is not None:
+        check_spares(options["--spares"], argv[2], components, dbu)
 
     print(f"{sum(inside.values())} cells ({on_srams:.2f} %) stand on SRAMs before legalization")
     print(f"utilization {utilization:.1f} %, core {core_urx - core_llx:.2f} x {core_ury - core_lly:.2f} um")

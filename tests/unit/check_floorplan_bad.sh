@@ -70,5 +70,60 @@ expect "FAIL pin test_mode is on the north edge, $root/tests/cases/floorplan_bas
 expect "FAIL south pins are 5.00 um apart, less than 5.76 um"
 expect "FAIL utilization 47.1 % lies outside (70.0, 77.0) %"
 
+# spare cells against a trial change's need: a class short of a second spare
+# in reach, a flop whose near spares are on another clock, a master with no
+# spares, and need lines that cannot be taken
+need="$root/tests/cases/spares_bad_need.txt"
+output=$(python3 "$root/scripts/check_floorplan.py" --spares "$need" "$root/tests/cases/floorplan_bad.mk" \
+  "$root/tests/cases/floorplan_spares.def" "$lef/sg13g2_tech.lef" "$lef/sg13g2_stdcell.lef" \
+  "$lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef")
+status=$?
+echo "$output"
+if [ "$status" -eq 1 ]; then passed=$((passed + 1)); else echo "exit status $status, expected 1"; failed=$((failed + 1)); fi
+expect "spare flops in the layout by clock domain: gated 2, hclk 2, pix_clk 3"
+expect "FAIL spares sg13g2_xor2_1 -: 1 of 2 within 150 um"
+expect "FAIL spare for eco_cell_0 (sg13g2_xor2_1 -) at 1406.7 290.0: 1 of 2 spares within 150 um, the next of its class stands 170.5 um away"
+expect "FAIL spares sg13g2_sdfrbpq_1 hclk: 0 of 2 within 150 um"
+expect "FAIL spare for u_regs.edge_enable_q (sg13g2_sdfrbpq_1 hclk) at 1205.0 505.0: 0 of 2 spares within 150 um, the next of its class stands 287.3 um away, 3 on other clocks within reach"
+expect "FAIL spares sg13g2_a21oi_1 -: 0 of 2 within 150 um"
+expect "FAIL spare for eco_cell_1 (sg13g2_a21oi_1 -) at 1210.0 500.0: 0 of 2 spares within 150 um, no spare of its class in the layout"
+expect "FAIL $need:11: malformed need line 'eco_cell_3 sg13g2_inv_1 - 1210.0'"
+expect "FAIL $need:12: clock clk_x of u_regs.flag_q is in no known domain"
+expect "spares sg13g2_nand2_1 -: need 1, 4 in the layout, 2 of 2 within 150 um"
+if [ "$(grep -c '^FAIL spare' <<<"$output")" -eq 6 ]; then
+  passed=$((passed + 1))
+else
+  echo "expected 6 spare failures: three classes and their items"; failed=$((failed + 1))
+fi
+
+# a need that the spares meet, one inverter only when the other gives up its
+# nearest two
+need="$root/tests/cases/spares_good_need.txt"
+output=$(python3 "$root/scripts/check_floorplan.py" --spares "$need" "$root/tests/cases/floorplan_bad.mk" \
+  "$root/tests/cases/floorplan_spares.def" "$lef/sg13g2_tech.lef" "$lef/sg13g2_stdcell.lef" \
+  "$lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef")
+echo "$output"
+expect "spares sg13g2_inv_1 -: need 2, 4 in the layout, 4 of 4 within 150 um"
+expect "spares sg13g2_sdfrbpq_1 u_smoother.u_clock_gate.u_cell: need 1, 2 in the layout, 2 of 2 within 150 um"
+if grep -q '^FAIL spare' <<<"$output" || grep -qF "FAIL $need" <<<"$output"; then
+  echo "a need that the spares meet has failed"; failed=$((failed + 1))
+else
+  passed=$((passed + 1))
+fi
+
+# a layout without spares and a need that is missing or empty
+need="$root/tests/cases/spares_missing_need.txt"
+output=$(python3 "$root/scripts/check_floorplan.py" --spares "$need" "$root/tests/cases/floorplan_bad.mk" \
+  "$root/tests/cases/floorplan_bad.def" "$lef/sg13g2_tech.lef" "$lef/sg13g2_stdcell.lef" \
+  "$lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef")
+echo "$output"
+expect "FAIL $root/tests/cases/floorplan_bad.def has no spare cells"
+expect "FAIL $need: cannot read the need"
+output=$(python3 "$root/scripts/check_floorplan.py" --spares /dev/null "$root/tests/cases/floorplan_bad.mk" \
+  "$root/tests/cases/floorplan_spares.def" "$lef/sg13g2_tech.lef" "$lef/sg13g2_stdcell.lef" \
+  "$lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef")
+echo "$output"
+expect "FAIL /dev/null lists no need"
+
 echo "check_floorplan_bad: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
