@@ -89,16 +89,15 @@ defines = { MODEL_CHECK_FILE = '"build/eco/src/tests/cases/model_check.hex"' }
 timescale = "1ns/1ps"
 plusargs = { "probes,test=frames" = "+test=frames", "probes,test=widths" = "+test=widths", "probes,test=markers" = "+test=markers", "probes,test=pixreset" = "+test=pixreset" }
 
-# The ECO starts from the base's routed layout and keeps its ports, pin
-# shapes, pin order, outline and clock tree. The edge stop's 34 registers
-# are new sinks on clock nets of the base's tree, which is why they stand
-# under except.
+# The ECO is metal-only: it starts from the base's routed layout and keeps
+# its ports, pin shapes, pin order, outline, placement, base layers (every
+# cell, filler and tap with its master and place) and clock tree. The edge
+# stop's registers are spare flops of the base, each on its leaf of the tree
+# from the start, so nothing stands under except.
 [frozen]
 start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_regs.edge_threshold_q*", "u_regs.edge_enable_q*", "u_xfer.xfer_edge_threshold_q*",
-          "u_xfer.xfer_edge_enable_q*", "u_xfer.edge_threshold_q*", "u_xfer.edge_enable_q*", "u_smoother.edge_q*"]
-reason = "the edge stop adds 34 registers (EDGE, its transfer copy, its pixel shadow and the smoother's 13-stage flag pipeline), each clocked from an existing net of the base's tree"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+reason = "the edge stop goes in through metal and via shapes alone, on spare cells of the base"
 
 # at most 2 % of the instances move
 [[goal]]
