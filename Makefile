@@ -11,7 +11,8 @@ include $(PROJECT_DIR)/eco/eco.mk
 include $(PROJECT_DIR)/flow/grade_fast.mk
 include $(PROJECT_DIR)/flow/grade_compact.mk
 
-.PHONY: all test ci bench early signoff release-fast release-compact picture picture-final gates-placed
+.PHONY: all test ci bench early signoff release release-eco release-fast release-compact picture picture-final \
+  picture-spares gates-placed
 
 all: place
 
@@ -70,7 +71,7 @@ endef
 side_by_side_passed = test "$$(cat $(BUILD_DIR)/signoff/$(1).status)" = 0
 
 signoff: $(FLOW_WORK)/final.def
-	$(MAKE) --no-print-directory scan-shift reset-x GATES_NETLIST=$(FLOW_WORK)/final.v
+	$(MAKE) --no-print-directory scan-shift reset-x floorplan-check clock-tree-report GATES_NETLIST=$(FLOW_WORK)/final.v
 	mkdir -p $(BUILD_DIR)/signoff
 	$(call side_by_side,eco_layout,$(MAKE) --no-print-directory eco-src eco-changes-test eco-patch eco-equivalence eco-gates) & \
 	$(call side_by_side,fast_layout,$(MAKE) --no-print-directory fast-final fast-floorplan-check fast-clock-tree-report \
@@ -100,12 +101,25 @@ signoff: $(FLOW_WORK)/final.def
 	  $(COMPACT_LAYOUT)/logs/ihp-sg13g2/$(DESIGN_NAME)/base/2_1_floorplan.log \
 	  $(SIGNOFF_COMPACT_OUT) $(BUILD_DIR)/signoff/layout_targets_compact.txt
 
-# the release bars on the speed grade's and the compact derivative's layouts
+# the release bars on each form's layout
+release:
+	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD_DIR)/signoff/release
+
+release-eco:
+	signoff run $(SIGNOFF_ECO_CONFIG) --release --out $(BUILD_DIR)/signoff/release_eco
+
 release-fast:
 	signoff run $(FAST_SIGNOFF_CONFIG) --release --out $(BUILD_DIR)/signoff/release_fast
 
 release-compact:
 	signoff run $(COMPACT_SIGNOFF_CONFIG) --release --out $(BUILD_DIR)/signoff/release_compact
+
+# the spare cells' places by kind of group, those that the metal-only ECO
+# used in black; doc/images/spares.png is a copy of its output
+picture-spares: $(ECO_FLOW)/final.def
+	$${PYTHON_EXE:-python3} $(PROJECT_DIR)/scripts/spare_picture.py $(ECO_FLOW)/final.def \
+	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef \
+	  --used $(ECO_FLOW)/eco_metal_used.txt --out $(BUILD_DIR)/spares.png
 
 # picture of the routed layout; doc/images/routed.png is a copy of its output
 picture-final: $(FLOW_WORK)/final.def

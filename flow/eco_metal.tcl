@@ -171,7 +171,9 @@ proc spare_inst {item} {
 proc rewire {iterm net} {
   if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
   $iterm connect $net
+  dict lappend ::new_loads [$net getName] $iterm
 }
+set new_loads [dict create]
 
 # registers first: each output net takes its register's name before any
 # input refers to it, then the inputs
@@ -257,6 +259,71 @@ while {[llength $left_nets]} {
   odb::dbNet_destroy $net
 }
 
+# A base net that the new loads take over the cells' fanout limit gets a
+# spare BUF_4 near those loads: the buffer takes them, and the base loads
+# nearest to it where the net is still over.
+set free_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_4"
+      && [[$inst findITerm X] getNet] eq "NULL"} {
+    lappend free_buffers $inst
+  }
+}
+set fanout_buffers 0
+dict for {net_name iterms} $new_loads {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [load_count $net] <= $fanout_limit} continue
+  if {[string match spare_*_lo $net_name] || [string match spare_*_hi $net_name]} continue
+  set moving [lmap iterm $iterms { if {[$iterm getNet] eq $net} { set iterm } else continue }]
+  if {[llength $moving] > $fanout_limit} { error "net $net_name takes [llength $moving] new loads, over one buffer's fanout" }
+  set x 0
+  set y 0
+  foreach iterm $moving {
+    lassign [centre [[$iterm getInst] getBBox]] px py
+    set x [expr {$x + $px / [llength $moving]}]
+    set y [expr {$y + $py / [llength $moving]}]
+  }
+  set best ""
+  foreach buffer $free_buffers {
+    set gap [distance [centre [$buffer getBBox]] [list $x $y]]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $buffer
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} { error "no free spare buffer for net $net_name" }
+  set free_buffers [lsearch -all -inline -not -exact $free_buffers $best]
+  $best setDoNotTouch 0
+  set branch [odb::dbNet_create $block "eco_fanout_net_$fanout_buffers"]
+  foreach iterm $moving {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$best findITerm A] disconnect
+  [$best findITerm A] connect $net
+  [$best findITerm X] connect $branch
+  set point [centre [$best getBBox]]
+  while {[load_count $net] > $fanout_limit} {
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || [$iterm getInst] eq $best} continue
+      set gap [distance [centre [[$iterm getInst] getBBox]] $point]
+      if {$nearest eq "" || $gap < $nearest_gap} {
+        set nearest $iterm
+        set nearest_gap $gap
+      }
+    }
+    $nearest disconnect
+    $nearest connect $branch
+  }
+  if {[load_count $branch] > $fanout_limit} { error "net $net_name: the buffer's branch is over the fanout limit" }
+  lappend used $best
+  incr fanout_buffers
+  puts [format "fanout: %s over %d, spare buffer %s %.1f um from its new loads takes %d" $net_name $fanout_limit \
+    [$best getName] [expr {$best_gap / double($dbu)}] [load_count $branch]]
+}
+puts "spare buffers for fanout: $fanout_buffers"
+
 # the result against the base: no instance added, removed, moved or resized
 set instances_now 0
 foreach inst [$block getInsts] {
@@ -283,6 +350,9 @@ foreach net [$block getNets] {
 }
 close $report
 
+set listing [open $::env(REPORTS_DIR)/eco_metal_used.txt w]
+foreach inst $used { puts $listing [$inst getName] }
+close $listing
 set used_count [dict create]
 foreach inst $used { dict incr used_count [[$inst getMaster] getName] }
 puts "spares used: [llength $used] ([join [lmap {m n} [lsort -stride 2 $used_count] {format {%s %d} $m $n}] {, }])"
