@@ -14,7 +14,12 @@ its layout was planned. The speed grade ``rccb_fast`` at 135 MHz, rows 18 to
 period (run ``fast_1``), before the grade's own layout scripts were
 written. The compact derivative ``rccb_compact``: rows 26 to 30 come from
 the review of its plan, before its layout; rows 31 to 34 from its first
-runs (``compact_1`` to ``compact_3``) and the base's released layouts.
+runs (``compact_1`` to ``compact_3``) and the base's released layouts. The
+spare cells of the base and the edge stop as a metal-only ECO: rows 35 to
+38 come from the review of that plan, rows 39 and 40 from a review of the
+spare step before its script was written (cases reasoned from the layout
+database's and the scan stitch's rules, not shown by a run), and rows 41
+and 42 from the first metal-only ECO runs (``eco_metal_1``).
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +200,43 @@ runs (``compact_1`` to ``compact_3``) and the base's released layouts.
      - medium
      - Its own views (abstract, pin and supply tables, timing models per mode and corner); the integration guide gives its outline, pin spans and insertion per corner.
      - ``make views`` (``rccb_compact``)
+   * - 35
+     - The edge compare (16-bit subtract, magnitude and compare in one cycle) stood at -1.477 ns at the slow corner on the all-layer ECO's patched layout before repair, and 91 buffers and 27 resized cells closed it. A metal-only ECO can size nothing, the spare buffers of the first plan were fewer than that repair used, and spread over spare groups the borrow chain changes group every bit or two: a trial would come out about 2 ns short, after the base layers are made.
+     - high
+     - The step is registered in the first stage of the 13-stage flag delay and its magnitude compared in the second, same function and latency, as a change of the edge stop's patch before the spare base is laid out. The spares are sized from a trial metal-only ECO on the spare base.
+     - the trial ECO's run record (``eco_metal_1``: +0.818 ns into the step register and +4.123 ns into the compare's, slow corner, extracted, before any spare buffer); ``rccb_eco`` sign-off at ``u_smoother.edge_q``
+   * - 36
+     - One XOR2, one XNOR2 and one MUX2 in a uniform group: the compare's XOR-type gates twice over within 150 um would take most groups of the block in one spot, and the register file's and the shadow's hold muxes find one MUX2 a group, once and not twice.
+     - high
+     - Three kinds of group sized from the trial's mapping: register groups of one clock with three MUX2 for each pair of flops, arithmetic groups with twice the trial's gates of each master in each 80 um tile, generic groups on a grid; spare flops counted by clock.
+     - the floorplan and scan target check (``--spares``: two spares of the master and clock within 150 um for every cell of the need); its bad-input cases
+   * - 37
+     - The speed grade's and the compact's configurations include the base's and source its floorplan and scan scripts, so spares created with the scan swap, or the driver sizing made a shared default, would reach ``rccb_fast`` and ``rccb_compact`` and their final DEFs would stop matching the released ones; spare buffers created at the floorplan would also meet global placement's buffer removal.
+     - medium
+     - A base-only step after global placement (``SPARE_CELLS``, cleared in the other two configurations); the driver sizing in the base's own tree script and its ECO variable, which the speed grade clears.
+     - the clean ``make signoff`` record: final DEF checksums of ``rccb_fast`` and ``rccb_compact`` against release 1.2
+   * - 38
+     - The frozen placement and clock tree items match by instance name, and the crossing check knows a register by its instance or output net name, so spares that become EDGE's transfer copy would match none of the crossings listed for ``u_xfer.xfer_*``; the equivalence tool pairs registers by name too.
+     - medium
+     - Used spares keep their instance names; each used spare flop's output net takes its RTL register's name.
+     - ``rccb_eco`` sign-off (crossings, frozen, equiv) and the ECO's equivalence run
+   * - 39
+     - The tree builder moves each sink's clock pin to its leaf net. A spare flop held out of repair as the spare gates are would refuse that connection, and one left off the clock net would be no sink and would need a new clock wire, which the frozen clock tree forbids.
+     - medium
+     - Spare flops go on their domain's clock net before the tree and stay free; only the spare gates, ties and diodes are held out of repair.
+     - the base's tree stage; ``rccb_eco`` sign-off (frozen clock_tree)
+   * - 40
+     - A spare flop's data and reset pins are tied, but its scan output feeds the next flop of the chain, so a flop left out of the chains would be an unscanned register, and a used one moved into a chain would change the chains.
+     - medium
+     - Spare flops are stitched with the others by place before the tree; the ECO moves only their data and reset pins.
+     - scan shift of the base's and the ECO's final netlists (every chain flushed, spare flops in them)
+   * - 41
+     - Registers of the patch feed one another (``edge_q[9]`` into ``edge_q[10]``): named in turn, a register's output net was created under its RTL name by a reader before the register itself took it, and the first ECO run stopped. Named with unescaped brackets, the nets were then written as bits of a bus (``\u_smoother.step_q [8]``), unlike the base's escaped names, and the scan trace of the final netlist could not follow them.
+     - medium
+     - Every register's output net is named first, with escaped brackets as the base's, then the inputs are connected.
+     - ``make eco-patch``; scan shift of the ECO's final netlist
+   * - 42
+     - New loads on base nets already at the cells' fanout limit of 8: the first metal-only ECO left 11 pins over it (up to 13 loads on one net; ``u_xfer.load_q`` at 12 with the seven new hold muxes), which the electrical check failed at every corner.
+     - medium
+     - A base net over the limit hands its new loads, and where needed the base loads nearest the buffer, to a spare BUF_4 near them: 11 spare buffers.
+     - ``rccb_eco`` sign-off (electrical, fanout); run record ``eco_metal_2``

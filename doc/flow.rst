@@ -19,14 +19,15 @@ checkout small, but a plain folder serves):
 - ``make bench`` and ``make eco-bench``: ``signoff run`` on lock, design, bench,
   mutants and coverage for each revision, with the extra bench of probes;
 - ``make place``: synthesis, floorplan, scan swap, macro placement, supply
-  grid, global placement and scan stitching of the base; the flow stops on
+  grid, global placement, the spare cells and scan stitching of the base; the flow stops on
   an unconstrained endpoint, a constraint that matches nothing, an illegal
   macro or an unconnected supply;
 - ``make equivalence``: the placed netlist proved equal to the RTL;
 - ``make early``: ``signoff run --early`` on the placed DEF;
 - ``make floorplan-check`` and ``make floorplan-check-test``: the placed design
-  and the flow's settings held to the floorplan and scan targets, and the
-  same check seen to fail on a bad DEF and settings;
+  and the flow's settings held to the floorplan and scan targets, the spare
+  cells counted by master and clock against twice the trial ECO's need, and
+  the same check seen to fail on a bad DEF, settings and need;
 - ``make gates-placed``: the scan chains traced and shifted, and the
   four-state reset run, on the placed netlist and on broken copies that must
   fail;
@@ -50,10 +51,13 @@ checkout small, but a plain folder serves):
 ECO on its routed layout (``eco-src``, ``eco-changes-test``, ``eco-patch``,
 ``eco-equivalence``, ``eco-gates``), the speed grade and the compact
 derivative (below), runs the scan shift and the four-state reset run on
-every final netlist, the four sign-off runs, at most three at a time, and ``scripts/layout_targets.py`` for the targets
+every final netlist, the base's floorplan check and clock tree report, the
+four sign-off runs, at most three at a time, and ``scripts/layout_targets.py`` for the targets
 that the command does not judge (utilization, outline ratio, clock skew and
 insertion delay at every corner). Most of its time is the DRC deck.
 ``make signoff SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``.
+``make release`` and ``make release-eco`` run the release bars on the base
+and the ECO, ``make picture-spares`` draws the spare cells' places.
 
 ``make views`` writes the hand-off views of every form into
 ``build/views/`` (GDS, abstract LEF, Liberty for the func and shift modes at
@@ -125,19 +129,32 @@ files stay as they are, so ``make`` still rebuilds the base. ``make eco-src``
 applies both, with no fuzz and no reject, to a copy in ``build/eco/src/``,
 which ``eco/design.json`` names.
 
-The layout change is a script on the base's routed database. The patched
-RTL is synthesized; ``scripts/eco_changes.py`` finds the new registers and
-the changed cones (34 registers, the 11 weight bits and 7 read data bits)
-and checks them against ``eco/expected_changes.txt``; ``flow/eco_patch.tcl``
-copies those cones into the database, reusing a base net only where its
-structure matches or an SMT proof says it is equal, sweeps dead gates,
-clocks each new register from an existing net of its clock, inserts it into
-a scan chain of that clock, legalizes the new cells with every base cell
-locked and routes the changed nets; ``flow/eco_repair.tcl`` repairs the
-changed paths. Moved instances are counted by name and place against the
-base database. ``signoff/rccb_eco.toml`` carries a ``[frozen]`` table on the
-base's final DEF (ports, pin shapes, pin order, outline, clock tree, with
-the new registers excepted) and a goal of at most 2 % moved instances.
+The layout change is metal-only (specification, section Spare cells and
+the metal-only edge stop). The patched RTL is mapped onto the spare masters
+alone (``make eco-spare-synth``, in ``spare_synth/``);
+``scripts/eco_changes.py`` finds the new registers and the changed cones
+(49 registers, the 11 weight bits and 7 read data bits), checks them
+against ``eco/expected_changes.txt`` and writes the patch, reusing a base
+net only where its structure matches or an SMT proof says it is equal;
+``scripts/spare_eco.py assign`` gives each of its cells and registers a free
+spare of its master and clock near its fan-in and fan-out
+(``assign.json``, ``assign.tcl``, ``assign.log`` with the distances);
+``flow/eco_metal.tcl`` rewires the spares on the base's ``6_final.odb``,
+names each register's output net after the RTL register, ties dead base
+cells, hands new loads on full nets to spare buffers, checks that no
+instance was added, removed, moved or resized, and routes the changed nets
+alone; ``flow/report_change.tcl`` reports the changed paths
+(``flow/change_timing.rpt``). ``signoff/rccb_eco.toml`` carries a
+``[frozen]`` table on the base's final DEF (ports, pin shapes, pin order,
+outline, placement, base layers, clock tree, nothing excepted) and a goal
+of at most 2 % moved instances.
+
+The spares themselves are the base's (``flow/spares.tcl``, after global
+placement, from ``flow/spare_plan.txt``). ``make spare-need`` writes the
+need of the current patch on the current routed base, of which
+``eco/spare_need.txt`` is a copy taken on the base of release 1.2, and
+``make spare-plan`` makes ``flow/spare_plan.txt`` from that copy; both
+files are generated and committed with their generator.
 
 .. list-table::
    :header-rows: 1
@@ -147,11 +164,13 @@ the new registers excepted) and a goal of at most 2 % moved instances.
    * - ``make eco-src``
      - the patched copy of ``rtl/``, ``tb/``, ``tests/unit/`` and ``tests/cases/`` in ``src/``
    * - ``make eco-synth``
-     - the patched RTL's netlist in ``synth/``
+     - the patched RTL's netlist in ``synth/``, the reference of sign-off's equiv check and the equivalence run's hints
+   * - ``make eco-spare-synth``
+     - the patched RTL on the spare masters alone, in ``spare_synth/``
    * - ``make eco-changes``
-     - ``changes.txt``, checked against ``eco/expected_changes.txt``, and ``patch.tcl``
+     - ``changes.txt``, checked against ``eco/expected_changes.txt``, ``patch.tcl`` and ``patch.json``, and the spare of each item (``assign.json``, ``assign.tcl``)
    * - ``make eco-patch``
-     - the patch on the base's ``6_final.odb``, its repair, and ``flow/final.def``, ``final.v``, ``final.gds``
+     - the metal-only change on the base's ``6_final.odb`` (``flow/eco_metal.log``, ``eco_metal_used.txt``, ``change_timing.rpt``), and ``flow/final.def``, ``final.v``, ``final.gds``
    * - ``make eco-equivalence``
      - the final netlist proved equal to the patched RTL
    * - ``make eco-gates``

@@ -8,8 +8,10 @@ the supplies are TopMetal1 straps across the core. The block uses Metal1 to
 TopMetal1 and leaves TopMetal2 to the chip.
 
 There are two revisions, a speed grade and a compact derivative. The base
-revision ``rccb`` is the signed-off block at 115 MHz. The revision
-``rccb_eco`` adds the edge stop to the chroma smoother. The speed grade
+revision ``rccb`` is the signed-off block at 115 MHz; from release 1.3 it
+carries spare cells (section Spare cells and later metal changes below).
+The revision ``rccb_eco`` adds the edge stop to the chroma smoother through
+metal and via shapes alone, on the base's cells. The speed grade
 ``rccb_fast`` is the base's function on the base's outline, pins and supply
 straps with the pixel clock at 135 MHz (section Speed grade below). The
 compact derivative ``rccb_compact`` is the base's netlist at 115 MHz in a
@@ -357,24 +359,29 @@ timed against both, so the chip declares them asynchronous at the block.
      - pix_clk
      - 8.695 ns (115 MHz)
      - 40 ns (25 MHz)
-     - 2.550 / 1.591 / 1.065 ns
+     - 2.756 / 1.762 / 1.222 ns
    * - hclk
      - hclk
      - 20 ns (50 MHz)
      - 40 ns (25 MHz)
-     - 0.635 / 0.428 / 0.316 ns
+     - 0.627 / 0.429 / 0.321 ns
 
 The insertion delays are the mean clock arrivals at the block's registers in
-the sign-off run ``full_6`` of the base revision. In ``rccb_eco`` the mean
-arrival of pix_clk is up to 2.4 ps later and that of hclk up to 14 ps later
-(0.649, 0.436 and 0.321 ns), with its 34 new registers on the existing
-tree. The chip's clock tree allows for them
-where the block's ports meet chip registers.
+the sign-off run ``spare_base_2`` of the base revision of release 1.3, whose
+tree has leaves of at most six loads and the spare flops among its sinks;
+release 1.2's base had 2.550 / 1.591 / 1.065 ns for pix_clk and 0.635 /
+0.428 / 0.316 ns for hclk: against a chip tree balanced to release 1.2's
+models, release 1.3's pix_clk registers are clocked about 0.21 ns later at
+the slow corner, so the chip balances to the new models. In ``rccb_eco`` the mean arrivals are within 1 ps
+of the base's (2.757 / 1.763 / 1.223 ns and 0.628 / 0.430 / 0.321 ns, run
+``eco_metal_2``), since its 49 new registers are spare flops already on the
+tree. The chip's clock tree allows for them where the block's ports meet
+chip registers.
 
 The speed grade's tree is shallower (section Speed grade): its mean
 insertion delays in sign-off run ``fast_full`` are 1.803 / 1.139 / 0.773 ns
 for pix_clk and 0.594 / 0.384 / 0.269 ns for hclk, so a chip tree balanced
-to the base would clock the grade's registers about 0.75 ns early at the
+to the base would clock the grade's registers about 0.95 ns early at the
 slow corner. The chip balances to the grade that it instantiates, from that
 grade's own timing models.
 
@@ -571,6 +578,73 @@ the slow corner (*RCCB color reconstruction engine specification*, section
 Compact derivative). Every clock leaf keeps at least two of its eight places
 free, 3,569 places on the pix_clk leaves and 101 on the hclk leaves in all.
 
+Spare cells and later metal changes
+===================================
+
+From release 1.3 the base's layout holds 1,573 spare cells in 113 groups
+(*RCCB color reconstruction engine specification*, Spare cells and the
+metal-only edge stop), and ``rccb_eco`` is a metal-only change of that
+layout: every cell, filler and tap of ``rccb`` keeps its master and place in
+``rccb_eco``, so one set of base layers serves both, and the edge stop,
+once approved, costs new masks for metal and via layers only.
+
+What stays fixed for the chip: the outline (2,511.84 x 1,591.38 um), the
+pins, their layers and their order along each edge, and the TopMetal1
+supply straps are those of release 1.2; the speed grade's frozen check
+against the base's final layout, which compares ports, pin shapes, pin
+order and outline, passes on the new base. The abstract and the pin table
+are unchanged in content. The clock insertion delays of the base changed
+with its new tree (leaves of at most six loads, spare flops as sinks), so a
+chip balances to the new timing models; the figures per corner are in
+section Clocks and resets.
+
+A later metal change uses the same scripts with a new patch of the RTL:
+the patch is mapped onto the spare masters alone, each of its cells takes a
+free spare near its fan-in and fan-out, and only the changed nets are
+routed again (``make eco-spare-synth eco-changes eco-patch``, on the routed
+base of the release; the build guide's section The ECO). A spare flop is
+already a sink of its clock and a link of its scan chain, so a change that
+uses one leaves the tree and the chains as they are. Spares left after the
+edge stop, by master (run ``eco_metal_2``; 1,277 of 1,573):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Left
+     - Master
+     - Left
+   * - sg13g2_mux2_1
+     - 213
+     - sg13g2_dlygate4sd3_1
+     - 113
+   * - sg13g2_nand2_1
+     - 153
+     - sg13g2_nor2_1
+     - 112
+   * - sg13g2_sdfrbpq_1
+     - 139: 28 gated, 14 ``hclk``, 97 ``pix_clk``
+     - sg13g2_buf_4
+     - 102
+   * - sg13g2_inv_1
+     - 132
+     - sg13g2_o21ai_1
+     - 79
+   * - sg13g2_a21oi_1
+     - 65
+     - sg13g2_nand3_1
+     - 58
+   * - sg13g2_xor2_1
+     - 56
+     - sg13g2_xnor2_1
+     - 55
+
+Every group keeps its tie cells and its antenna diode. The edge stop took
+four spares of the generic grid (two flops and two gates, in two of its 45
+groups), so a change anywhere in the central area still finds a generic
+group within about 120 um, with its two flops, a buffer and a delay cell in
+all but one.
+
 Latency and the statistics path
 ===============================
 
@@ -657,43 +731,23 @@ chains exist only in the netlist, and the RTL drives ``scan_out`` low.
 
    * - Chain
      - Clock
-     - ``rccb`` (flops)
-     - ``rccb_eco`` (flops)
-   * - 0
+     - ``rccb`` and ``rccb_eco`` (flops)
+   * - 0, 1, 2, 4, 5, 6
      - pix_clk
-     - 657
-     - 657
-   * - 1
+     - 677 each
+   * - 3, 7
      - pix_clk
-     - 657
-     - 662
-   * - 2
-     - pix_clk
-     - 657
-     - 663
-   * - 3
-     - pix_clk
-     - 658
-     - 664
-   * - 4
-     - pix_clk
-     - 657
-     - 660
-   * - 5, 6
-     - pix_clk
-     - 657 each
-     - 657 each
-   * - 7
-     - pix_clk
-     - 658
-     - 658
+     - 678 each
    * - 8
      - hclk
-     - 291
-     - 305
+     - 319
 
-The 5,549 flops of ``rccb`` and the 5,583 of ``rccb_eco`` are traced on the
-final netlists of run ``full_6`` by the scan trace script.
+The chains hold 5,737 flops in both revisions, the base's 5,549 and its 188
+spare flops (traced on the final netlists of runs ``spare_1`` and
+``eco_metal_2`` by the scan trace script): the edge stop's 49 registers are
+spare flops that were stitched with the rest before the tree, so the
+metal-only change leaves every chain as it is. Release 1.2's chains held
+5,549 flops in ``rccb`` and 5,583 in ``rccb_eco``.
 
 In shift mode both clocks run at 25 MHz with ``scan_en`` and ``test_mode``
 at 1, and the tester holds ``pix_rst_n`` and ``hresetn`` high. ``test_mode``

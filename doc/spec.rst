@@ -789,3 +789,214 @@ The budgets are the base's (section Clocking) at 8.695 ns. The SRAM lead of
 0.45 ns adds to the read's 1.2 ns for skew and wire and comes off the
 address and data paths into the SRAMs, which have over 5 ns to spare. The
 smoothing loop keeps the base's placement target of 1.0 ns.
+
+Spare cells and the metal-only edge stop
+========================================
+
+From release 1.3 the base ``rccb`` carries spare cells, and the edge stop of
+``rccb_eco`` goes in through metal alone: every cell, filler and tap of the
+base keeps its master and its place, and only metal and via shapes change.
+That is the change a chip can still take once its base layers are made.
+The RTL and the netlist of the base are the frozen ones; the outline, pins,
+supply straps and clocks are the base's. ``rccb_fast`` and ``rccb_compact``
+take no spares and stay as released.
+
+Edge compare
+------------
+
+The edge stop's compare (section Edge stop) is a 16-bit subtract, its
+magnitude and a compare with ``512 T``. In the first revision it had one
+cycle, and on the patched layout of the all-layer ECO it stood at -1.477 ns
+at the slow corner before repair, which 91 buffers and 27 resized cells
+closed. A metal-only ECO can size nothing, and spread over spare groups its
+borrow chain changes group every bit or two. The step ``g[j][k] -
+g[j][k-1]`` is therefore registered in the first stage of the 13-stage
+flag delay (``step_q``, 16 bits) and its magnitude compared in the second;
+the flag then runs through the remaining 12 stages (``edge_q[19:8]``), so
+the restart reaches the weight at the same column as before. Function and
+latency are unchanged, and the ECO's bench and reference model pass on the
+revised patch as they are. The change adds 28 registers behind the
+smoother's clock gate (16 for the step, 12 for the flag) against 13 before.
+
+Trial and need
+--------------
+
+The spares are sized from a trial. The patched RTL is mapped by synthesis
+onto the spare masters alone (XOR2, XNOR2, AOI21, OAI21, MUX2, NAND2, NOR2,
+INV, NAND3, BUF_4, the reset scan flop as its plain twin, tie cells), and
+the changed cones are taken against the routed base as for the all-layer
+ECO: a net of the base is reused where its structure matches or a proof
+shows it equal. The change then takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Cells
+     - Master
+     - Cells
+   * - sg13g2_nand2_1
+     - 63
+     - sg13g2_nor2_1
+     - 22
+   * - sg13g2_inv_1
+     - 42
+     - sg13g2_mux2_1
+     - 21
+   * - sg13g2_o21ai_1
+     - 34
+     - sg13g2_a21oi_1
+     - 20
+   * - sg13g2_nand3_1
+     - 13
+     - sg13g2_xor2_1, sg13g2_xnor2_1
+     - 11, 10
+   * - sg13g2_sdfrbpq_1 behind the smoother's clock gate
+     - 28
+     - sg13g2_sdfrbpq_1 on ``hclk``, on ``pix_clk``
+     - 14, 7
+
+that is 236 gates and 49 registers. Each wants the place that its fan-in
+and fan-out on the routed base give it (the mean of the pins it joins,
+relaxed over the patch's own nets); ``eco/spare_need.txt`` lists them, from
+the released base of release 1.2, whose global placement the spare base
+shares. The trial ECO on the first spare base (run record ``spare_1``)
+added 11 BUF_4 from the spares for the cells' fanout limit and no delay
+cell.
+
+Groups
+------
+
+Every group has its own tie-high, tie-low and antenna diode
+(``sg13g2_antennanp``, unconnected). Spare inputs are tied low through the
+group's tie-low, outputs stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells of one group
+     - Where
+   * - register
+     - 4 ``sg13g2_sdfrbpq_1`` of one clock, 6 MUX2 (three for each pair of
+       flops, since each register there holds its value through a mux), a
+       BUF_4 and a delay cell ``sg13g2_dlygate4sd3_1``
+     - at the mean of the trial's registers of that clock in each 80 um
+       tile: ``hclk`` in the register file's region, ungated ``pix_clk``
+       beside the pixel shadow, the smoother's gated clock beside the
+       smoother
+   * - arithmetic
+     - up to 16 gates, twice the trial's gates of each master in the tile
+       shared out, a BUF_4 and a delay cell; no flops
+     - at the mean of the trial's gates in each 80 um tile: the guide and
+       weight logic, the read data path
+   * - generic
+     - 2 ``sg13g2_sdfrbpq_1`` on ``pix_clk``, 2 each of NAND2, NOR2 and INV,
+       one each of MUX2, XOR2, XNOR2, AOI21, OAI21 and NAND3, a BUF_4 and a
+       delay cell
+     - a grid of 5 by 9 over the central area (about 166 by 170 um)
+
+Several groups of a tile stand on a ring of 25 um pitch around its mean, so
+no need lies further from its spares than the tile's diagonal and a ring.
+``scripts/spare_eco.py plan`` makes the register and arithmetic groups from
+the need (``flow/spare_plan.txt``, generated); the layout step adds the
+generic grid.
+
+Counts of the base (run ``spare_1``; ``build/flow/reports/.../3_3_spares.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Spares
+     - Twice the need
+   * - sg13g2_mux2_1
+     - 234
+     - 42
+   * - sg13g2_nand2_1
+     - 216
+     - 126
+   * - sg13g2_sdfrbpq_1
+     - 188: 56 gated, 28 ``hclk``, 104 ``pix_clk``
+     - 56, 28, 14
+   * - sg13g2_inv_1
+     - 174
+     - 84
+   * - sg13g2_nor2_1
+     - 134
+     - 44
+   * - sg13g2_buf_4, sg13g2_dlygate4sd3_1, sg13g2_o21ai_1
+     - 113 each
+     - 22 (the trial's 11 buffers), 0, 68
+   * - sg13g2_a21oi_1
+     - 85
+     - 40
+   * - sg13g2_nand3_1
+     - 71
+     - 26
+   * - sg13g2_xor2_1, sg13g2_xnor2_1
+     - 67, 65
+     - 22, 20
+   * - groups
+     - 113: 27 register (8 ``hclk``, 4 ``pix_clk``, 15 gated), 41 arithmetic, 45 generic
+     -
+
+1,573 spare cells and 339 tie and diode cells: 1,912 of the base's 47,425
+instances other than fill (4.0 %), with 29,770 um2 of area (4.0 % of the
+standard-cell area). The floorplan
+and scan target check matches every cell of the need with two spares of its
+master, and for a register of its clock, within 150 um, each spare serving
+one need, and fails where one falls short.
+
+Tying, clocking and scan
+------------------------
+
+Each spare flop's data input is tied low and its reset high. Its clock pin
+is on its domain's clock net before the tree is built (the smoother's gated
+net behind ``u_smoother.u_clock_gate``, ``hclk``, ``pix_clk``), so the tree
+builder places it on a leaf like any register, and it is stitched into its
+domain's scan chain by place. Using it changes neither the tree nor the
+chains: the ECO moves its data and reset inputs and names its output net
+after the RTL register, and its scan input and output stay as they are.
+Spare names are readable by group and master
+(``spare_register_hclk_3_sdfrbpq_1_2``, ``spare_arithmetic_17_xor2_1_0``,
+``spare_generic_12_buf_4_0``), and a used spare keeps its name, since the
+frozen placement and clock tree items match by instance name.
+
+The spares are added by a layout step of the base alone, after global
+placement and before the scan stitch and the tree (``SPARE_CELLS`` in the
+base's configuration, cleared by the speed grade's and the compact's), so
+that timing-driven global placement's buffer removal never sees them. The
+spare gates, ties and diodes are kept out of every repair; the flops stay
+free so that the tree builder can move their clock pins to its leaves.
+
+The base's tree now has leaves of at most six loads, as the speed grade's,
+and keeps 3,137 free places on ``pix_clk`` leaves and 113 on ``hclk``
+leaves (run ``spare_1``). Its weak drivers are sized after the tree and in
+the routed timing ECO, as the compact derivative's (section Compact
+derivative, Clock tree), set in the base's own configuration.
+
+The metal-only ECO
+------------------
+
+Scripted stages on the routed base, each writing its database:
+
+1. the patched RTL mapped onto the spare masters (``make eco-spare-synth``);
+2. the changes against ``eco/expected_changes.txt``, the patch, and each
+   cell and register assigned to the free spare of its master (and clock)
+   nearest the place its fan-in and fan-out want, with every other item at
+   its spare, registers first and the items with the fewest spares within
+   reach next (``make eco-changes``);
+3. the change on the routed base (``flow/eco_metal.tcl``): each spare's
+   inputs move from its ties to the cone's nets, each register's output net
+   takes its RTL register's name, the pins that take the change move, base
+   cells that the change leaves dead stay in place with their inputs tied
+   low at the nearest group and their outputs open, a base net over the
+   fanout limit of 8 hands its new loads to a spare BUF_4 near them, and
+   only the nets whose pins changed are routed again on the signal layers,
+   Metal2 to Metal5 with Metal1 for pin access, by incremental global and
+   detailed routing; antennas by layer jumps;
+4. final views and GDS.
+
+Timing repair may only rewire spares (buffers and delay cells). The hold
+target at the fast corner is the released base's +0.067 ns.

@@ -5,21 +5,21 @@ rccb,bench_cycles,85193
 rccb,bench_latency_offset_max_cycles,24
 rccb,bench_latency_offset_min_cycles,24
 rccb,bench_out_pixels_per_cycle,2
-rccb,cell_area_um2,715218
+rccb,cell_area_um2,753646
 rccb,core_area_um2,3.75279e+06
 rccb,die_area_um2,3.99729e+06
 rccb,die_aspect_ratio,1.5784
 rccb,excepted_endpoints,632
 rccb,exceptions,14
-rccb,hold_slack_ns,0.0666
+rccb,hold_slack_ns,0.08694
 rccb,latency_offset_spread_cycles,0
 rccb,max_delays_ns,8
 rccb,period_ns,8.695
-rccb,power_mw,66.13
-rccb,setup_slack_ns,0.67392
+rccb,power_mw,67.9546
+rccb,setup_slack_ns,0.625023
 rccb,synth_cells,32084
-rccb,timed_endpoints,24435
-rccb,wire_length_um,2.37376e+06
+rccb,timed_endpoints,24811
+rccb,wire_length_um,2.41452e+06
 rccb_compact,bench_activity_end_ns,740502
 rccb_compact,bench_activity_start_ns,360
 rccb_compact,bench_cycles,85193
@@ -47,22 +47,22 @@ rccb_eco,bench_cycles,85193
 rccb_eco,bench_latency_offset_max_cycles,24
 rccb_eco,bench_latency_offset_min_cycles,24
 rccb_eco,bench_out_pixels_per_cycle,2
-rccb_eco,cell_area_um2,719747
+rccb_eco,cell_area_um2,753646
 rccb_eco,core_area_um2,3.75279e+06
 rccb_eco,die_area_um2,3.99729e+06
 rccb_eco,die_aspect_ratio,1.5784
 rccb_eco,excepted_endpoints,660
 rccb_eco,exceptions,14
-rccb_eco,hold_slack_ns,0.067672
+rccb_eco,hold_slack_ns,0.08694
 rccb_eco,latency_offset_spread_cycles,0
 rccb_eco,max_delays_ns,8
 rccb_eco,moved_instances_pct,0
 rccb_eco,period_ns,8.695
-rccb_eco,power_mw,66.3339
-rccb_eco,setup_slack_ns,0.675481
-rccb_eco,synth_cells,32277
-rccb_eco,timed_endpoints,24585
-rccb_eco,wire_length_um,2.40644e+06
+rccb_eco,power_mw,68.0301
+rccb_eco,setup_slack_ns,0.529746
+rccb_eco,synth_cells,32213
+rccb_eco,timed_endpoints,24923
+rccb_eco,wire_length_um,2.43667e+06
 rccb_fast,bench_activity_end_ns,630863
 rccb_fast,bench_activity_start_ns,360
 rccb_fast,bench_cycles,85200
