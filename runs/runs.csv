@@ -37,3 +37,9 @@ full_8_eco,7194469,sign-off of rccb_eco (clean checkout of all four),0.675,0.000
 full_8_fast,7194469,sign-off of rccb_fast (clean checkout of all four),0.169,0.000,0.075,,0,2203910
 full_8_compact,7194469,sign-off of rccb_compact (clean checkout of all four),0.501,0.000,0.109,13,0,2212797
 release_compact_2,7194469,release sign-off of rccb_compact (clean checkout),0.501,0.000,0.109,13,0,2212797
+spare_1,8bf340a,global route of rccb with spare cells,0.322,0.000,0.088,19,,2249321
+spare_1,8bf340a,routed ECO of rccb with spare cells,0.802,0.000,0.098,,0,2254670
+spare_base_1,8bf340a,sign-off of rccb with spare cells (record of release 1.2 not met),0.625,0.000,0.087,,0,2254670
+spare_base_2,8bf340a,sign-off of rccb with spare cells (--record),0.625,0.000,0.087,,0,2254670
+eco_metal_1,71a8fc3,sign-off of rccb_eco as a metal-only ECO (fanout failed),0.529,0.000,0.087,,0,2254670
+eco_metal_2,9c70484,sign-off of rccb_eco as a metal-only ECO with spare fanout buffers (--record),0.530,0.000,0.087,,0,2254670
