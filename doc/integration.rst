@@ -166,8 +166,11 @@ scripts failing on bad inputs.
    * - shift
      - scan_out[0], scan_out[7], out_valid (pix_clk), scan_out[8] (hclk)
 
-The base revision's func models of run ``full_6`` gave these times (late and
-early, in ns). In ``rccb_eco`` the pixel outputs are within 4 ps of them, and
+The base revision's func models of run ``full_6`` (release 1.0) gave these
+times (late and early, in ns). Release 1.3's tree is another (leaves of six,
+spare flops as sinks, about 0.2 ns more pix_clk insertion at the slow
+corner), so its own models, from run ``full_9``, are the ones to use; the
+table shows the kind of figure they hold. In ``rccb_eco`` the pixel outputs are within 4 ps of them, and
 ``ahb_hrdata[0]`` is 0.60 ns later at the slow corner (4.079 ns), because the
 read multiplexer has one more register.
 
@@ -592,8 +595,10 @@ What stays fixed for the chip: the outline (2,511.84 x 1,591.38 um), the
 pins, their layers and their order along each edge, and the TopMetal1
 supply straps are those of release 1.2; the speed grade's frozen check
 against the base's final layout, which compares ports, pin shapes, pin
-order and outline, passes on the new base. The abstract and the pin table
-are unchanged in content. The clock insertion delays of the base changed
+order and outline, passes on the new base. In the views of run ``full_9``
+the pin table, the supply table and the abstract's pin shapes and layers
+are those of release 1.2; the abstract's antenna figures and obstructions
+follow the new routing. The clock insertion delays of the base changed
 with its new tree (leaves of at most six loads, spare flops as sinks), so a
 chip balances to the new timing models; the figures per corner are in
 section Clocks and resets.

@@ -43,3 +43,9 @@ spare_base_1,8bf340a,sign-off of rccb with spare cells (record of release 1.2 no
 spare_base_2,8bf340a,sign-off of rccb with spare cells (--record),0.625,0.000,0.087,,0,2254670
 eco_metal_1,71a8fc3,sign-off of rccb_eco as a metal-only ECO (fanout failed),0.529,0.000,0.087,,0,2254670
 eco_metal_2,9c70484,sign-off of rccb_eco as a metal-only ECO with spare fanout buffers (--record),0.530,0.000,0.087,,0,2254670
+full_9,9af1909,sign-off of rccb with spare cells (clean checkout of all four),0.625,0.000,0.087,,0,2254670
+full_9_eco,9af1909,sign-off of rccb_eco as a metal-only ECO (clean checkout of all four),0.530,0.000,0.087,,0,2254670
+full_9_fast,9af1909,sign-off of rccb_fast (clean checkout of all four),0.169,0.000,0.075,,0,2203910
+full_9_compact,9af1909,sign-off of rccb_compact (clean checkout of all four),0.501,0.000,0.109,13,0,2212797
+release_3,9af1909,release sign-off of rccb with spare cells (clean checkout),0.625,0.000,0.087,,0,2254670
+release_eco_2,9af1909,release sign-off of rccb_eco as a metal-only ECO (clean checkout),0.530,0.000,0.087,,0,2254670

@@ -103,8 +103,8 @@ power (est.)                               66.1 mW                68.0 mW (clock
 IR drop (est.)                             0.04 %                 0.034 %
 ========================================== ====================== ======================
 
-The own checks on the same build: the placed netlist and the final netlist
-EQUIVALENT to the RTL (equivalence tool, spare flops unpaired and
+The own checks on the same build: the placed netlist (``make equivalence``)
+and the final netlist (``make equivalence-final``) EQUIVALENT to the RTL (equivalence tool, spare flops unpaired and
 unobserved with ``scan_en`` at 0), scan shift of all nine chains (5,737
 flops, spare flops in them) SCAN PASS on the placed and the final netlist,
 the four-state reset run with control outputs known, ``signoff run
