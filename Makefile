@@ -10,6 +10,7 @@ include $(PROJECT_DIR)/flow/views.mk
 include $(PROJECT_DIR)/eco/eco.mk
 include $(PROJECT_DIR)/flow/grade_fast.mk
 include $(PROJECT_DIR)/flow/grade_compact.mk
+include $(PROJECT_DIR)/uhd/uhd.mk
 
 .PHONY: all test ci bench early signoff release release-eco release-fast release-compact picture picture-final \
   picture-spares gates-placed

@@ -26,6 +26,8 @@ GRADE_GLOBAL_ROUTE_SCRIPTS ?=
 GRADE_ECO_SCRIPTS ?=
 
 RTL_SOURCES ?= $(PROJECT_DIR)/rtl/rccb_pkg.sv $(filter-out %/rccb_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+# what makes the sources first, where a form builds them (a patched copy)
+SOURCE_PREREQUISITES ?=
 CONSTRAINTS = $(sort $(wildcard $(PROJECT_DIR)/constraints/*.sdc))
 FLOW_SDC ?= $(PROJECT_DIR)/constraints/rccb_flow.sdc
 FLOORPLAN_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk geometry.tcl floorplan.tcl scan_swap.tcl pins.tcl \
@@ -52,7 +54,7 @@ endef
 
 synth: $(SYNTH_DIR)/$(DESIGN_NAME).v
 
-$(SYNTH_DIR)/inputs.sha256: FORCE
+$(SYNTH_DIR)/inputs.sha256: $(SOURCE_PREREQUISITES) FORCE
 	$(call update_checksums,$@,$(RTL_SOURCES) $(CONSTRAINTS) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(RTL_SOURCES))
 
 $(SYNTH_DIR)/$(DESIGN_NAME).v: $(SYNTH_DIR)/inputs.sha256
