@@ -3,7 +3,11 @@ set sdc_file [lindex $argv 1]
 set sources [lrange $argv 2 end]
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# the SRAM of the form being built; the base's unless the make include names another
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+if {[info exists ::env(SRAM_NAME)] && $::env(SRAM_NAME) ne ""} {
+  set sram $::env(SRAM_NAME)
+}
 
 set_thread_count $::env(NUM_CORES)
 

@@ -6,14 +6,14 @@ EQUIVALENCE_EXE ?= eqcheck
 EQUIVALENCE_JOB = $(TOOLS_DIR)/eqcheck.yaml
 
 # synthesis: $(1) output folder, $(2) constraints, $(3) sources
-synthesize = NUM_CORES=$(NUM_CORES) $(SYNTHESIS_EXE) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
+synthesize = SRAM_NAME=$(SRAM_NAME) NUM_CORES=$(NUM_CORES) $(SYNTHESIS_EXE) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
 
 # synthesis onto the spare cells' masters alone, for a metal-only ECO:
 # $(1) output folder, $(2) constraints, $(3) sources, $(4) masters
 synthesize_spares = SYNTH_SPARE_MASTERS="$(4)" $(call synthesize,$(1),$(2),$(3))
 
 # cell count by unit: $(1) output folder, $(2) constraints, $(3) sources
-count_units = SYNTH_BY_UNIT=1 NUM_CORES=$(NUM_CORES) $(SYNTHESIS_EXE) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) > $(1)/synth_units.log 2>&1
+count_units = SRAM_NAME=$(SRAM_NAME) SYNTH_BY_UNIT=1 NUM_CORES=$(NUM_CORES) $(SYNTHESIS_EXE) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) > $(1)/synth_units.log 2>&1
 
 # a layout script in batch, with its arguments in the environment: $(1) script
 run_layout_script = $(LAYOUT_EXE) -exit $(1)
