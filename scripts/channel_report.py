@@ -9,11 +9,14 @@ For a routed DEF it also gives the routed length of the SRAM buses: nets at
 the SRAM pins, read words from the capture registers, and the nets into the
 SRAMs' input registers. Cell places are their lower left corners."""
 
+import os
 import re
 import sys
 from collections import Counter, defaultdict
 
-SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+# the SRAM of the form under report, the base's by default, with its size (um)
+SRAM = os.environ.get("SRAM_NAME", "RM_IHPSG13_1P_512x64_c2_bm_bist")
+SRAM_SIZES = {"RM_IHPSG13_1P_512x64_c2_bm_bist": (784.48, 191.34), "RM_IHPSG13_1P_1024x64_c2_bm_bist": (784.48, 336.46)}
 TRACK_PITCH = 0.42
 ADJUSTMENT = 0.3
 STRIP_REGISTER = re.compile(r"u_sram_(?:lb|cd|cr)\d\.(rdata_q|din_q|addr_q|men_q|wen_q|ren_q)")
@@ -83,7 +86,7 @@ def main(argv):
     srams = sorted((x, y) for x, y, master in cells.values() if master == SRAM)
     if len(srams) != 10:
         sys.exit(f"FAIL found {len(srams)} SRAMs, the floorplan has 10")
-    sram_width, sram_height = 784.48, 191.34
+    sram_width, sram_height = SRAM_SIZES[SRAM]
     west_x = min(x for x, _ in srams)
     east_x = max(x for x, _ in srams)
     tops = sorted({y for _, y in srams}, reverse=True)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: check_floorplan.py [--target base|compact] [--report-utilization]
+"""Usage: check_floorplan.py [--target base|compact|uhd] [--report-utilization]
        [--pins-from DEF] [--pin-order-from DEF] [--spares NEED]
        CONFIG_MK DEF LEF...
 
@@ -23,6 +23,7 @@ import sys
 from collections import defaultdict
 
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+UHD_SRAM = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 # strips from the top of each column, with the orientation that faces the
 # pins to their channel (N for pins down, FS for pins up)
@@ -53,6 +54,8 @@ TARGETS = {
         "die_ratio": None,
         "min_central_um": None,
         "min_south_pitch_um": None,
+        "sram": SRAM,
+        "die_um2": None,
     },
     "compact": {
         # 68 % at the floorplan, about 73 % after global placement
@@ -65,6 +68,24 @@ TARGETS = {
         "die_ratio": (1.55, 1.65),
         "min_central_um": 600.0,
         "min_south_pitch_um": 5.76,
+        "sram": SRAM,
+        "die_um2": None,
+    },
+    # The UHD derivative's outline is its own, fixed at its RTL freeze:
+    # about 51 % at the floorplan, about 53 % after global placement.
+    "uhd": {
+        "utilization_pct": (50.0, 57.0),
+        "channel_um": ((95.0, 102.0), (128.0, 137.0), (72.0, 80.0)),
+        "middle_channel_widest": True,
+        "core_from_rows": True,
+        "column_x_um": (30.24, 2398.56),
+        "max_die_um2": None,
+        "die_ratio": (1.55, 1.65),
+        "min_central_um": 1500.0,
+        # the base's 6.0 um, on the 0.48 um tracks
+        "min_south_pitch_um": 5.76,
+        "sram": UHD_SRAM,
+        "die_um2": (6620000.0, 6620700.0),
     },
 }
 # rounding of pin places
@@ -381,6 +402,8 @@ def main(argv):
         print(__doc__)
         return 2
     target = TARGETS[options["--target"]]
+    global SRAM
+    SRAM = target["sram"]
     pins_from = options["--pins-from"]
     order_from = options["--pin-order-from"]
     settings = read_settings(argv[1])
@@ -419,6 +442,11 @@ def main(argv):
         print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {die_area:.0f} um2, {die_ratio:.3f}:1")
         if die_area > target["max_die_um2"]:
             fail(f"die area {die_area:.0f} um2 is more than {target['max_die_um2']:.0f} um2")
+    if target["die_um2"] is not None:
+        low, high = target["die_um2"]
+        print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {die_area:.0f} um2, {die_ratio:.3f}:1")
+        if not low <= die_area <= high:
+            fail(f"die area {die_area:.0f} um2 lies outside {low:.0f} to {high:.0f} um2")
     if target["die_ratio"] is not None and not target["die_ratio"][0] <= die_ratio <= target["die_ratio"][1]:
         fail(f"die ratio {die_ratio:.3f} lies outside {target['die_ratio']}")
 

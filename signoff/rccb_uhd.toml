@@ -3,6 +3,9 @@
 # build/uhd/src, laid out by 'make uhd-final' in build/uhd
 include = "signoff/rccb_uhd.limits.toml"
 design = "uhd/design.json"
+# DRC and LVS time follows the core area, about 1.7 times the base's, whose
+# DRC with the kit's extra rules took up to 65 minutes
+patience = 2
 
 [files]
 synth = "build/uhd/synth/rccb.v"

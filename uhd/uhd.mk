@@ -5,7 +5,7 @@
 # with its own sources, SRAM and layout configuration, for example
 # uhd-synth, uhd-place or uhd-final.
 UHD_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-UHD_BUILD_DIR = $(PROJECT_DIR)/build/uhd
+UHD_BUILD_DIR ?= $(PROJECT_DIR)/build/uhd
 UHD_COPY = $(UHD_BUILD_DIR)/src
 UHD_PATCHES = $(UHD_DIR)/rtl.patch $(UHD_DIR)/tb.patch
 UHD_COPY_DIRS = rtl tb tests/unit tests/cases
@@ -55,13 +55,21 @@ uhd-bench: uhd-src
 	  --out $(PROJECT_DIR)/build/signoff/uhd_bench
 
 # the flow of the derivative, in its own build folder
+UHD_FLOW_CONFIG ?= $(PROJECT_DIR)/flow/config_uhd.mk
 UHD_VARIABLES = BUILD_DIR=$(UHD_BUILD_DIR) \
   SYNTH_DIR=$(UHD_BUILD_DIR)/synth \
   RTL_SOURCES="$(UHD_RTL_SOURCES)" \
   SOURCE_PREREQUISITES=$(UHD_COPY)/.patched \
   SRAM_NAME=$(UHD_SRAM_NAME) \
-  FLOW_CONFIG=$(PROJECT_DIR)/flow/config_uhd.mk \
-  SIGNOFF_CONFIG=$(UHD_SIGNOFF_CONFIG)
+  FLOW_CONFIG=$(UHD_FLOW_CONFIG) \
+  SIGNOFF_CONFIG=$(UHD_SIGNOFF_CONFIG) \
+  FLOORPLAN_CHECK_FLAGS="--target uhd --pin-order-from $(PROJECT_DIR)/build/flow/placed.def" \
+  GRADE_FLOORPLAN_SCRIPTS="$(UHD_FLOW_CONFIG) $(PROJECT_DIR)/flow/macro_place_compact.tcl" \
+  GRADE_PLACE_SCRIPTS="$(PROJECT_DIR)/flow/place_compact.tcl" \
+  GRADE_CTS_SCRIPTS="$(addprefix $(PROJECT_DIR)/flow/,cts_repair_fast.tcl cts_repair_compact.tcl size_drivers.tcl)" \
+  GRADE_ECO_SCRIPTS="$(PROJECT_DIR)/flow/size_drivers.tcl" \
+  ECO_DRIVER_SIZING=1 \
+  ECO_HOLD_MARGIN=0.1
 
 uhd-%:
 	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(UHD_VARIABLES) $*

@@ -70,6 +70,23 @@ expect "FAIL pin test_mode is on the north edge, $root/tests/cases/floorplan_bas
 expect "FAIL south pins are 5.00 um apart, less than 5.76 um"
 expect "FAIL utilization 47.1 % lies outside (70.0, 77.0) %"
 
+# the UHD derivative's targets: its own SRAM, die area and channels, held
+# to the DEF, with the base's pin order
+output=$(python3 "$root/scripts/check_floorplan.py" --target uhd \
+  --pin-order-from "$root/tests/cases/floorplan_base_pins.def" "$root/tests/cases/floorplan_bad_uhd.mk" \
+  "$root/tests/cases/floorplan_bad_uhd.def" "$lef/sg13g2_tech.lef" "$lef/sg13g2_stdcell.lef" \
+  "$lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" "$lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef")
+status=$?
+echo "$output"
+if [ "$status" -eq 1 ]; then passed=$((passed + 1)); else echo "exit status $status, expected 1"; failed=$((failed + 1)); fi
+expect "FAIL die area 6798330 um2 lies outside 6620000 to 6620700 um2"
+expect "FAIL channel 1 is 73.20 um wide, the plan allows 95 to 102"
+expect "FAIL u_sram_cd0.u_mem stands at x 2400.00, its column at 2398.56"
+expect "FAIL SRAM cd2 is missing"
+expect "FAIL west edge has in_valid as pin 2, $root/tests/cases/floorplan_base_pins.def has pix_rst_n there"
+expect "FAIL south pins are 5.00 um apart, less than 5.76 um"
+expect "FAIL utilization 40.1 % lies outside (50.0, 57.0) %"
+
 # spare cells against a trial change's need: a class short of a second spare
 # in reach, a flop whose near spares are on another clock, a master with no
 # spares, and need lines that cannot be taken
