@@ -1,5 +1,5 @@
 VIEWS_DIR = $(BUILD_DIR)/views
-REVISIONS = rccb rccb_eco rccb_fast rccb_compact
+REVISIONS = rccb rccb_eco rccb_fast rccb_compact rccb_uhd
 
 # final layout and constraints of each revision
 view_flow_rccb = $(FLOW_WORK)
@@ -15,11 +15,18 @@ view_constraints_rccb_fast = $(PROJECT_DIR)/constraints
 view_flow_rccb_compact = $(BUILD_DIR)/compact/flow
 view_results_rccb_compact = $(view_flow_rccb_compact)/results/ihp-sg13g2/$(DESIGN_NAME)/base
 view_constraints_rccb_compact = $(PROJECT_DIR)/constraints
+# the UHD derivative, on its patched netlist, the base's constraints and its
+# own SRAM
+view_flow_rccb_uhd = $(BUILD_DIR)/uhd/flow
+view_results_rccb_uhd = $(view_flow_rccb_uhd)/results/ihp-sg13g2/$(DESIGN_NAME)/base
+view_constraints_rccb_uhd = $(PROJECT_DIR)/constraints
+view_sram_name_rccb_uhd = RM_IHPSG13_1P_1024x64_c2_bm_bist
 # each mode's constraints: constraints/PREFIX_MODE.sdc
 view_modes_rccb = rccb
 view_modes_rccb_eco = rccb
 view_modes_rccb_fast = rccb_fast
 view_modes_rccb_compact = rccb
+view_modes_rccb_uhd = rccb
 
 # The shift models take constraints of their own, with scan_en free, from
 # constraints/models/PREFIX_shift.sdc. These stay out of constraints/ itself
@@ -34,7 +41,10 @@ VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 view_sram_slow_1p08V_125C = slow_1p08V_125C
 view_sram_typ_1p20V_25C = typ_1p20V_25C
 view_sram_fast_1p32V_m40C = fast_1p32V_m55C
-view_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(PLATFORM_DIR)/lib/$(SRAM_NAME)_$(view_sram_$(1)).lib
+# the SRAM of revision $(1), the base's unless it names another
+view_sram_name = $(or $(view_sram_name_$(1)),$(SRAM_NAME))
+# $(1) corner, $(2) revision
+view_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(PLATFORM_DIR)/lib/$(call view_sram_name,$(2))_$(view_sram_$(1)).lib
 
 # The extraction rules are nominal only, which serves the typical corner.
 # The slow and fast corners take its capacitance times 1.12 and 0.88.
@@ -46,21 +56,23 @@ VIEW_MODES = func shift
 VIEW_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,views.mk views_extract.tcl views_sdc.tcl views_model.tcl views_check.tcl) \
   $(addprefix $(PROJECT_DIR)/scripts/,spef_scale.py pin_table.py scan_chains.py) $(CONSTRAINTS) $(VIEW_MODEL_CONSTRAINTS)
 
-.PHONY: views views-base views-eco views-fast views-compact views-test views-scripts-test
+.PHONY: views views-base views-eco views-fast views-compact views-uhd views-test views-scripts-test
 
 views: $(foreach revision,$(REVISIONS),$(VIEWS_DIR)/$(revision)/checked)
 views-base: $(VIEWS_DIR)/rccb/checked
 views-eco: $(VIEWS_DIR)/rccb_eco/checked
 views-fast: $(VIEWS_DIR)/rccb_fast/checked
 views-compact: $(VIEWS_DIR)/rccb_compact/checked
+views-uhd: $(VIEWS_DIR)/rccb_uhd/checked
 
-# The ECO revision, the speed grade and the compact form have no rule here:
+# The ECO revision, the speed grade and the derivatives have no rule here:
 # their views wait for their final layouts, which make signoff builds.
 view_inputs = $(view_flow_$(1))/final.def $(view_flow_$(1))/final.v $(view_flow_$(1))/final.gds $(view_results_$(1))/6_final.odb
 $(VIEWS_DIR)/rccb/checked: $(call view_inputs,rccb)
 $(VIEWS_DIR)/rccb_eco/checked: $(call view_inputs,rccb_eco)
 $(VIEWS_DIR)/rccb_fast/checked: $(call view_inputs,rccb_fast)
 $(VIEWS_DIR)/rccb_compact/checked: $(call view_inputs,rccb_compact)
+$(VIEWS_DIR)/rccb_uhd/checked: $(call view_inputs,rccb_uhd)
 
 # every view: $(1) folder, $(2) revision
 view_files = $(addprefix $(1)/,$(2).gds $(2).lef $(2).v $(2)_pins.csv $(2)_supply.csv $(2)_scan_chains.txt \
@@ -71,19 +83,21 @@ view_files = $(addprefix $(1)/,$(2).gds $(2).lef $(2).v $(2)_pins.csv $(2)_suppl
 check_view_files = (for view in $(call view_files,$(1),$(2)); do \
   test -s $$view || { echo "missing or empty view: $$view"; exit 1; }; done)
 
-# a layout script with its log: $(1) script, $(2) log, $(3) environment
-view_session = $(3) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_NAME=$(SRAM_NAME) \
+# a layout script with its log: $(1) script, $(2) log, $(3) environment,
+# which may name another SRAM
+view_session = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_NAME=$(SRAM_NAME) $(3) \
   $(call run_layout_script,$(PROJECT_DIR)/flow/$(1)) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
 # flat constraints: $(1) revision, $(2) constraints, $(3) flat file, $(4) log
 write_view_sdc = $(call view_session,views_sdc.tcl,$(4),\
   VIEW_DB=$(view_results_$(1))/6_final.odb VIEW_MODE_SDC=$(2) VIEW_SDC=$(3) \
-  VIEW_SCENES="$(foreach corner,$(VIEW_CORNERS),$(corner) {$(call view_liberty,$(corner)) $(VIEWS_DIR)/$(1)/spef/$(1)_$(corner).spef})")
+  SRAM_NAME=$(call view_sram_name,$(1)) \
+  VIEW_SCENES="$(foreach corner,$(VIEW_CORNERS),$(corner) {$(call view_liberty,$(corner),$(1)) $(VIEWS_DIR)/$(1)/spef/$(1)_$(corner).spef})")
 
 # The library takes the model's file name.
 # $(1) revision, $(2) corner, $(3) constraints, $(4) model, $(5) log
 write_view_model = $(call view_session,views_model.tcl,$(5),\
-  VIEW_DB=$(view_results_$(1))/6_final.odb VIEW_LIBERTY="$(call view_liberty,$(2))" \
+  VIEW_DB=$(view_results_$(1))/6_final.odb VIEW_LIBERTY="$(call view_liberty,$(2),$(1))" SRAM_NAME=$(call view_sram_name,$(1)) \
   VIEW_SPEF=$(VIEWS_DIR)/$(1)/spef/$(1)_$(2).spef VIEW_SDC=$(3) \
   VIEW_LIBRARY=$(basename $(notdir $(4))) VIEW_CELL=$(DESIGN_NAME) VIEW_MODEL=$(strip $(4)))
 
@@ -104,7 +118,7 @@ $(VIEWS_DIR)/%/checked: $(VIEW_SCRIPTS)
 
 	@echo "$*: abstract and extraction"
 	$(call view_session,views_extract.tcl,$(VIEWS_DIR)/$*/work/extract.log,\
-	  VIEW_DB=$(view_results_$*)/6_final.odb VIEW_LEF=$(VIEWS_DIR)/$*/$*.lef \
+	  SRAM_NAME=$(call view_sram_name,$*) VIEW_DB=$(view_results_$*)/6_final.odb VIEW_LEF=$(VIEWS_DIR)/$*/$*.lef \
 	  VIEW_SPEF=$(VIEWS_DIR)/$*/spef/$*_typ_1p20V_25C.spef)
 	python3 $(PROJECT_DIR)/scripts/spef_scale.py $(VIEWS_DIR)/$*/spef/$*_typ_1p20V_25C.spef \
 	  $(VIEWS_DIR)/$*/spef/$*_slow_1p08V_125C.spef $(VIEW_SLOW_CAPACITANCE)

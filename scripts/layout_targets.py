@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold the layout to the floorplan targets that the sign-off command does not judge.
 
-usage: layout_targets.py [--target base|compact] [--grade] [--clock-tree REPORT]
+usage: layout_targets.py [--target base|compact|uhd] [--grade] [--clock-tree REPORT]
                          FLOORPLAN_LOG SIGNOFF_OUT OUT
 
 FLOORPLAN_LOG is the floorplan step's log (its effective utilization),
@@ -12,11 +12,12 @@ figure to OUT, one 'name value' per line, prints it, and exits 1 when a
 figure is missing or off target:
 
 - starting utilization (cells, taps and macros over the core) 54 % +- 1,
-  68 % +- 1 for the compact derivative;
+  68 % +- 1 for the compact derivative, 50.2 % +- 1 for the UHD derivative;
 - final utilization, reported, with no bound;
 - outline ratio, die width over height, 1.6 +- 0.05;
 - for the compact derivative, die area at most 80 % of the base's
-  (3,197,834 um2);
+  (3,197,834 um2); for the UHD derivative, at most its fixed outline's
+  6,620,337 um2;
 - for each clock, mode and corner: insertion delay (mean and largest clock
   arrival at the registers) and skew (largest less smallest arrival),
   reported; every corner of every mode must have them.
@@ -40,6 +41,7 @@ import sys
 TARGETS = {
     "base": {"start_utilization_pct": (53.0, 55.0), "max_die_um2": None},
     "compact": {"start_utilization_pct": (67.0, 69.0), "max_die_um2": 0.8 * 3997292.0},
+    "uhd": {"start_utilization_pct": (49.2, 51.2), "max_die_um2": 6620700.0},
 }
 RATIO = (1.55, 1.65)
 SRAM_LEAD_NS = 0.45

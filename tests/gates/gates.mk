@@ -55,8 +55,9 @@ reset-x-test: $(GATES_NETLIST)
 	@echo "reset four-state bench fails on an undriven out_valid, as it should"
 
 # the layout target script fails on a starting utilization of 61 %, an
-# outline of 1.26:1 and a run without timing by corner, and for the compact
-# derivative on a die of 2300 x 1421.28 um
+# outline of 1.26:1 and a run without timing by corner, for the compact
+# derivative on a die of 2300 x 1421.28 um, and for the UHD derivative on a
+# die of 3300 x 2060.10 um
 .PHONY: layout-targets-test
 layout-targets-test:
 	rm -rf $(GATES_BUILD)/layout_targets_bad && mkdir -p $(GATES_BUILD)/layout_targets_bad/timing
@@ -84,4 +85,10 @@ layout-targets-test:
 	grep -qF "FAIL starting utilization 61.2 % lies outside (67.0, 69.0)" $(GATES_BUILD)/layout_targets_bad/compact/run.log
 	! grep -q "FAIL outline ratio" $(GATES_BUILD)/layout_targets_bad/compact/run.log
 	grep -q "FAIL a pix_clk leaf carries more than 6 loads" $(GATES_BUILD)/layout_targets_bad/compact/run.log
+	mkdir -p $(GATES_BUILD)/layout_targets_bad/uhd
+	cp $(PROJECT_DIR)/tests/cases/layout_targets_bad_uhd.json $(GATES_BUILD)/layout_targets_bad/uhd/report.json
+	! python3 $(PROJECT_DIR)/scripts/layout_targets.py --target uhd $(PROJECT_DIR)/tests/cases/layout_targets_bad.log \
+	  $(GATES_BUILD)/layout_targets_bad/uhd $(GATES_BUILD)/layout_targets_bad/uhd/out.txt > $(GATES_BUILD)/layout_targets_bad/uhd/run.log
+	grep -q "FAIL die area 6798330 um2 is more than 6620700 um2" $(GATES_BUILD)/layout_targets_bad/uhd/run.log
+	grep -qF "FAIL starting utilization 61.2 % lies outside (49.2, 51.2)" $(GATES_BUILD)/layout_targets_bad/uhd/run.log
 	@echo "layout target script fails on a bad outline, report and clock tree, as it should"
