@@ -19,7 +19,11 @@ spare cells of the base and the edge stop as a metal-only ECO: rows 35 to
 38 come from the review of that plan, rows 39 and 40 from a review of the
 spare step before its script was written (cases reasoned from the layout
 database's and the scan stitch's rules, not shown by a run), and rows 41
-and 42 from the first metal-only ECO runs (``eco_metal_1``).
+and 42 from the first metal-only ECO runs (``eco_metal_1``). The UHD
+derivative ``rccb_uhd``: rows 43 to 47 come from the review of its plan,
+rows 48 to 50 from its first synthesis and a review of its RTL patch
+before its layout scripts were written, and rows 51 to 53 from its first
+layout runs (``uhd_outline``).
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +244,58 @@ and 42 from the first metal-only ECO runs (``eco_metal_1``).
      - medium
      - A base net over the limit hands its new loads, and where needed the base loads nearest the buffer, to a spare BUF_4 near them: 11 spare buffers.
      - ``rccb_eco`` sign-off (electrical, fanout); run record ``eco_metal_2``
+   * - 43
+     - Sign-off runs the kit's extra DRC rules in every normal run and leaves them out only at a release (run ``full_5``: 3,866 s of DRC with them, 1,693 s without), so a plan that counts on the released layouts never having met them, or that budgets the derivative's DRC time without them, is wrong.
+     - medium
+     - The derivative's DRC time is planned with the extra rules in; its first sign-off runs alone with ``patience = 2``.
+     - the derivative's first sign-off record (DRC time); the clean ``make signoff`` records
+   * - 44
+     - Five strips of 336.46 um stand 1,682 um tall. At 54 % and 1.6:1 the core is about 1,915 um tall, which leaves about 230 um for a column's three channels, where the compact derivative needed about 392 um. Strips turned by 90 degrees make no vias between their Metal4 stripes and the base's Metal5 SRAM straps.
+     - high
+     - The outline is the smallest about 1.6:1 on which the columns route, found at global routing over five trials, at 50.2 % starting utilization; the turned arrangement was not taken.
+     - global route overflow per channel (``scripts/channel_report.py``); run record ``uhd_outline``; sign-off routing and IR drop
+   * - 45
+     - ``tm_pairs`` is a 10-bit bus through the line timer, window, smoother, clear delay and recombination, so 3,840 pixels (1,920 pairs) wrap to 896; the stored width is 9 bits with a reset of 480 words, the clear delay's last address 9 bits and the low-resolution column counters 10 bits, too few for 1,920 columns. No build parameter reaches them.
+     - high
+     - An RTL patch applied to a copy widens every count (specification: UHD derivative, Widths); the base's files do not change.
+     - unit benches of the patched copy with 3,840-pixel cases, each seen to fail with one old width put back; the derivative's bench at 3,840-pixel lines; the base's final DEFs byte for byte
+   * - 46
+     - The bench's probes bind to the 512x64 macro with a 9-bit address, so on the 1024x64 nothing binds; the model stores the width masked to a multiple of four, clamps at 1,920 and defaults to 1,920 (3,840 becomes 1,792); the register tests expect 1,920-based values. A plain extra read stage would leave the SRAM read a one-cycle path and move the latency constant.
+     - high
+     - A bench patch changes the model, the register tests, the probes and the model check file's generator; the read keeps one cycle with a designed SRAM clock lead, so the latency constant stays 24.
+     - the derivative's bench, mutants and coverage; its latency goals
+   * - 47
+     - Run ``full_9`` peaked at 41.2 of 47 GB with three sign-off runs and CI, DRC time follows the core area (about 1.7 times the base's), and CI took 12.8 of about 20 minutes.
+     - medium
+     - The derivative's first sign-off runs alone; ``make signoff`` runs it in a second wave beside the compact derivative; CI runs its bench and its flow through global placement with its floorplan check and equivalence.
+     - the first sign-off's record (wall time, memory); the clean ``make signoff`` record; CI time in the README
+   * - 48
+     - The synthesis script read the 512x64's timing view by name, so the 1024x64's simulation model was taken as RTL and synthesis stopped on its behavioural core.
+     - medium
+     - Synthesis takes the form's SRAM from its make include.
+     - ``make uhd-synth``
+   * - 49
+     - ``tm_cyc`` stays 11 bits. The largest value a unit compares it with is 1,941 at 3,840 pixels, 106 cycles under its ceiling, so a later change that moves a stage by more than that would need a wider count. The timer's 16-bit period counter is compared on its low 11 bits, so with a line period over 2,048 cycles those compares come round again after the line.
+     - low
+     - None needed: the enables they drive are low by then, as in the base. The margin is written in the specification.
+     - the timer's unit bench with a 3,840-pixel frame at a 2,200-cycle period
+   * - 50
+     - The edge stop's patch touches the smoother's column width line, which the UHD patch changes, so ``eco/rtl.patch`` does not apply to the derivative's copy.
+     - low
+     - None needed: the derivative has no edge stop. A UHD form with it would need its own patch.
+     - ``make uhd-src`` applies only the derivative's patches
+   * - 51
+     - Two trial flows started at once on the same patched copy: the copy rule starts by removing the old copy, so each removed the other's sources and one stopped.
+     - low
+     - Each trial builds its own copy in its own build folder (``UHD_BUILD_DIR``).
+     - run record ``uhd_outline``
+   * - 52
+     - The channel report took the 512x64's height for every strip and gave W1 as 277 um on the derivative's layout.
+     - low
+     - The report and the floorplan check take the form's SRAM and its size.
+     - run record ``uhd_outline``; the floorplan check's bad-input cases
+   * - 53
+     - With channel 2 at 117 um (trial C) E2 carried 362 nets across its mouth against 390 tracks, and 54 gcells overflowed by 76 tracks.
+     - high
+     - Channel 2 takes 132.26 um (73 % of its tracks used); channels 1 and 3 keep 98.24 and 75.60 um.
+     - run record ``uhd_outline``; the derivative's sign-off (routing)

@@ -250,3 +250,34 @@ Where requests meet
      - no load. The frame runs on the previous shadow and the next start of frame requests again.
    * - access in the first cycle after hresetn rises
      - completes with wait states, and the write takes effect or the read returns the register's value
+
+UHD derivative
+==============
+
+The UHD derivative ``rccb_uhd`` has the ports, pins, clocks and registers
+above, with lines of up to 3,840 pixels. Only LINE_WIDTH differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - LINE_WIDTH
+     - [11:0]
+     - RW
+     - 3840
+     - active pixels per line. Bits [1:0] read zero. A value below 64 is stored as 64 and one above 3,840 as 3,840.
+
+The limits act on field bits [11:0] alone, so a write of 0x1000 is stored as
+64 and a write of 0xFFF as 3,840. Bit 11, which the base ignores, is stored:
+a write of 0xFFFFF900 reads back 2,304 (the base: 256).
+
+A 3,840-pixel line takes 1,920 cycles, so the line period is at least 1,952
+cycles and the output latency ``5 P + 24`` is at least 9,784 cycles. A
+3840 x 2160 frame with 20 lines of vertical blanking takes 4,255,360 cycles,
+27.0 frames per second at 115 MHz.

@@ -1000,3 +1000,212 @@ Scripted stages on the routed base, each writing its database:
 
 Timing repair may only rewire spares (buffers and delay cells). The hold
 target at the fast corner is the released base's +0.067 ns.
+
+UHD derivative
+==============
+
+The UHD derivative ``rccb_uhd`` is the engine for a camera with an
+8.3-megapixel sensor: lines of up to 3,840 pixels, 3840 x 2160 frames. Its
+function, pixel formats, ports, modes, clocks (``pix_clk`` 115 MHz, ``hclk``
+50 MHz, scan shift 25 MHz), uncertainties, port budgets, sizing parameter
+(10 fractional bits), routing layers, IR-drop limit and latency rule are the
+base's. What changes is the depth of every line store, the width of every
+count of pixels, pairs, columns and words, and the outline.
+
+The derivative's RTL and testbench are the frozen ones with two patches
+applied to a copy (``uhd/rtl.patch``, then ``uhd/tb.patch``; ``make
+uhd-src`` builds the copy in ``build/uhd/src``), so the base's files,
+netlist and layouts stay as released.
+
+Line schedule and frame rate
+----------------------------
+
+At two pixels per cycle a 3,840-pixel line takes 1,920 cycles, and with the
+base's minimum blanking of 32 cycles the line period is at least 1,952
+cycles. Every unit keeps the base's schedule (section Line schedule and
+latency): every pipeline ends within ``W/2 + 24`` = 1,944 cycles of its line
+start, inside the line period, and the latency is ``5 P + 24`` cycles, at
+least 9,784 cycles (85.1 us) at the minimum period.
+
+A 3840 x 2160 frame with about 20 lines of vertical blanking takes
+``2180 x 1952`` = 4,255,360 cycles, so the engine carries up to 27.0 frames
+per second at 115 MHz. With the minimum vertical blanking of 6 lines it
+takes 4,228,032 cycles (27.2 frames per second).
+
+Memories
+--------
+
+The ten SRAMs are RM_IHPSG13_1P_1024x64_c2_bm_bist: 784.48 x 336.46 um
+(263,946 um2 each, 2.639 mm2 together), the same pins as the 512x64 with a
+10-bit address, signal pins on the lower long edge, Metal1 to Metal4
+blocked. Their roles, word formats and access pattern are the base's
+(section Memories). A 3,840-pixel line fills 960 of the 1,024 words, as four
+pixels a word or two low-resolution columns a word. The read of a word
+still leads its write within the line.
+
+Register range
+--------------
+
+LINE_WIDTH has field bits [11:0] in place of [10:0]. It takes 64 to 3,840
+pixels, resets to 3,840 (0x0F00), and keeps the base's rules: bits [1:0]
+read zero, the limits act on the field bits alone, so a write of 0x1000
+is stored as 64 and a write of 0xFFF as 3,840. The register file and the
+settings transfer store the width in words, bits [11:2], 10 bits from 16 to
+960.
+
+Widths
+------
+
+Each quantity below counts pixels, pairs, columns or words and would
+overflow at 3,840 pixels with the base's width. ``tm_pairs`` in particular
+is 10 bits in the base, so 1,920 pairs would wrap to 896.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Quantity
+     - Base
+     - UHD
+   * - package
+     - ``MAX_WIDTH``, ``SRAM_AW``
+     - 1,920, 9
+     - 3,840, 10
+   * - register file
+     - ``reg_line_width``; stored width ``width_q`` and its limits and reset
+     - 11 bits; 9 bits, 16 to 480 words, reset 480
+     - 12 bits; 10 bits, 16 to 960 words, reset 960
+   * - settings transfer
+     - ``reg_line_width``, ``cfg_line_width``; transfer and shadow width
+     - 11 bits; 9 bits, reset 480
+     - 12 bits; 10 bits, reset 960
+   * - line timer
+     - pair count ``pairs`` and ``tm_pairs``
+     - 10 bits
+     - 11 bits
+   * - window
+     - ``tm_pairs``; last address and read/write address
+     - 10 bits; 9 bits
+     - 11 bits; 10 bits
+   * - clear delay
+     - ``tm_pairs``; last address, read and write addresses
+     - 10 bits; 9 bits
+     - 11 bits; 10 bits
+   * - chroma smoother
+     - ``tm_pairs``; low-resolution column counters; CR2 and CR0/CR1 write addresses
+     - 10 bits; 10 bits; 9 bits
+     - 11 bits; 11 bits; 10 bits
+   * - upsampling
+     - ``tm_pairs``; CR0/CR1 read address
+     - 10 bits; 9 bits
+     - 11 bits; 10 bits
+   * - recombination
+     - ``tm_pairs``
+     - 10 bits
+     - 11 bits
+   * - SRAM wrapper
+     - request and registered address; macro
+     - 9 bits; 512x64
+     - 10 bits; 1024x64
+
+Every other literal of the base that assumed 1,920 pixels, 960 pairs or
+480 or 512 words sits in these quantities: the register limits and reset
+(``9'd16``, ``9'd480``), the field slices ``[10:2]`` of the register write,
+read-back and transfer, the timer's pair slice ``[10:1]``, the last-address
+expressions ``tm_pairs[9:1] - 9'd1`` of the window and clear delay, the
+address increments ``9'd1``, the zero-extensions ``{1'b0, tm_pairs}`` in the
+window's last-column compare, the smoother's CR2 read and the upsampler's
+read enable, the upsampler's address slice ``read_offset[9:1]``, the
+smoother's column width (``LINE_W - 1``, now ``SRAM_AW + 1``) and the BIST
+address tie ``9'd0``. The cycle count within a line, ``tm_cyc``, stays 11
+bits: the largest value any unit compares it with is 1,941 (the last output
+cycle of a 3,840-pixel line), below its ceiling of 2,047, and the timer's
+16-bit period counter, 12-bit row count (2,160 lines and 5 flush lines)
+and 32-cycle minimum blanking are unchanged.
+
+The derivative has 21 more registers than the base (one address bit in each
+SRAM wrapper, one in the window, three in the clear delay, four in the
+smoother and three width bits). Its first synthesis gave 32,049 cells (the
+base: 32,084; the difference is within the spread between runs).
+
+SRAM read
+---------
+
+The 1024x64 gives its read data 7.31 to 7.44 ns after its clock at the slow
+corner at realistic slew and load, 0.86 ns later than the 512x64, while its
+setup and hold at the inputs are the 512x64's. In the base's budget
+(section Clocking) that leaves about 0.1 ns for skew and wire at zero skew.
+So every capture register stands in the fenced strip along its SRAM's pin
+edge (section Floorplan), and each SRAM is clocked from the tree net that
+arrives at least 0.45 ns ahead of its capture registers' mean clock (the
+speed grade's lead, section Speed grade), which the address and data paths
+into the SRAM (over 5 ns to spare) give up. No change of the read path in
+the RTL was needed, so the latency constant stays 24.
+
+Outline
+-------
+
+The arrangement is the base's (section Floorplan): two columns of five
+strips, the raw line buffers and CR2 in the west column beside the pixel
+input, the clear delay lines and CR0 and CR1 in the east column beside the
+pixel output, each strip turned so that its pin edge faces a channel, and
+the logic between the columns in data-flow order with the smoothing loop in
+its placement region. It keeps the SRAM buses' wires inside the channels
+and the central area, the pins on the base's edges and the base's grid, in
+which each Metal5 strap over an SRAM crosses its upright Metal4 supply
+stripes.
+
+Strips turned by 90 degrees in rows along the north and south edges would
+leave a west-to-east band for the logic and might give a smaller die (a
+band of about 300 um between two rows of 784.48 um gives a die about 1.93 mm
+high, about 6.0 mm2 at 1.6:1), but their pin edges face east or west, so every
+bus turns into the band through vertical channels between strips, and
+their Metal4 stripes run parallel to the Metal5 straps, which then make no
+vias with them. That arrangement needs a grid of its own and was not
+tried.
+
+A column holds five strips of 336.46 um and two stacked pairs with a 1.8 um
+gap (1,686.1 um). The channels were found at global routing, on the
+derivative's netlist (runs ``uhd_outline``): channel 2, which carries the
+most wires (E2: the CR0 and CR1 words and the pixel output), overflowed at
+117 um and routed at 132 um; channels 1 and 3 routed at 98 and 76 um. With
+those, 529 rows of 3.78 um give a core 1,999.62 um high. The die takes the
+base's 30.24 um margins, so it is 2,060.10 um high, and at 1.56:1 (inside
+the limits of 1.55 to 1.65) 6,569 sites of 0.48 um give a core 3,153.12 um
+wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core
+     - 3,153.12 x 1,999.62 um (529 rows, 6,569 sites), from (30.24, 30.24)
+   * - die
+     - 3,213.60 x 2,060.10 um, 6,620,337 um2 (1.66 times the base's), 1.560:1
+   * - channels W1/E1, W2/E2, W3/E3
+     - 98.24, 132.26, 75.60 um
+   * - SRAM columns
+     - x = 30.24 and 2,398.56 um
+   * - central area
+     - 1,583.84 um wide
+   * - starting utilization
+     - 50.2 % (cells, taps and SRAMs over the core)
+
+The outline is fixed at the derivative's RTL freeze.
+
+Pins, grid and tree
+-------------------
+
+The pins stand on the base's edges in the base's order (section Floorplan):
+the pixel input with ``pix_clk`` and ``pix_rst_n`` on the west edge beside
+W2, the pixel output on the east edge beside E2, and the register port,
+``hclk``, ``hresetn`` and the test ports on the south edge, centred between
+the columns at the base's 6.0 um pitch. The grid is the base's: Metal1
+rails, Metal5 straps across the core and every 20 um over each SRAM,
+TopMetal1 straps as the supply pins, TopMetal2 left to the chip.
+
+The tree is the speed grade's kind, as the compact derivative's (section
+Compact derivative, Clock tree): repeaters every 300 um, leaves of at most
+six loads, the SRAM leads above, weak drivers sized after the tree and in
+the routed timing ECO, which repairs hold to 0.1 ns.
