@@ -24,7 +24,7 @@ LAYOUT_PARASITICS = $(TOOLS_DIR)/parasitics.tcl
 
 # Equivalence of the last netlist of the flow with the RTL, in folder $(1)
 # (a real path, as the checker refuses links), for netlist $(2), sources $(3)
-# and the stages of synthesis $(4). The scan outputs leave both designs and
+# and the stages of synthesis $(4); the job names the form's SRAM. The scan outputs leave both designs and
 # scan_en is held at 0. The reference has an x from the RTL, hence
 # golden_x: dont_care in the job.
 define check_equivalence
@@ -36,7 +36,7 @@ define check_equivalence
 	! grep -q "output .*scan_out" $(1)/in/netlist.v
 	cp $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib $(1)/in/
 	cp -r $(4) $(1)/in/stages
-	cp $(TOOLS_DIR)/eqcheck.yaml $(1)/job.yaml
+	sed 's/RM_IHPSG13_1P_512x64_c2_bm_bist/$(SRAM_NAME)/' $(TOOLS_DIR)/eqcheck.yaml > $(1)/job.yaml
 	cd $(1) && $(EQUIVALENCE_EXE) --config job.yaml > run.log 2>&1; status=$$?; grep "Verdict" run.log; exit $$status
 endef
 
