@@ -33,6 +33,25 @@ with_output_to_variable area { report_design_area }
 regexp {area ([0-9.]+) um\^2 ([0-9.]+)% utilization} $area -> cell_area utilization
 puts $report "design_area_um2 $cell_area"
 puts $report "utilization_pct $utilization"
+
+# Each SRAM read into its capture registers at zero skew. The tree clocks
+# each SRAM at least 0.45 ns ahead of its capture registers, which adds the
+# same to these slacks.
+set sram_lead 0.45
+set least_read ""
+foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] getName] eq $sram ? [$inst getName] : [continue]}
+  }]] {
+  set ends [find_timing_paths -through [get_pins $inst/A_DOUT*] -path_delay max -scenes slow -group_path_count 1]
+  if {![llength $ends]} {
+    error "no read path from $inst"
+  }
+  set slack [get_property [lindex $ends 0] slack]
+  puts $report [format "sram_read_slack_%s_ns %.3f" [string map {. _} $inst] $slack]
+  if {$least_read eq "" || $slack < $least_read} { set least_read $slack }
+}
+puts $report [format "sram_read_slack_least_ns %.3f" $least_read]
+puts $report [format "sram_read_slack_least_with_lead_ns %.3f" [expr {$least_read + $sram_lead}]]
 puts $report ""
 
 with_output_to_variable text {
