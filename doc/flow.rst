@@ -43,16 +43,25 @@ checkout small, but a plain folder serves):
   own target set and the base's pin order;
 - ``make size-drivers-test``: the driver sizing on the base's placed layout,
   and its refusal to run without Liberty, a slow corner, buffer cells,
-  clocks or wire values.
+  clocks or wire values;
+- ``make uhd-unit`` and ``make uhd-bench`` (beside the two revisions'): the
+  unit benches and ``signoff run`` on lock, design, bench, mutants and
+  coverage for the UHD derivative's patched copy;
+- ``make uhd-place uhd-early uhd-floorplan-check uhd-equivalence``: the UHD
+  derivative's synthesis and flow through global placement, ``signoff run
+  --early`` on its placed DEF, its floorplan check with its own target set
+  and the base's pin order, and its placed netlist proved equal to its RTL.
 
 ``.ci/run`` checks and installs what these use and calls ``make test``.
 
 ``make signoff`` builds the base from the same committed files to GDS, the
 ECO on its routed layout (``eco-src``, ``eco-changes-test``, ``eco-patch``,
 ``eco-equivalence``, ``eco-gates``), the speed grade and the compact
-derivative (below), runs the scan shift and the four-state reset run on
-every final netlist, the base's floorplan check and clock tree report, the
-four sign-off runs, at most three at a time, and ``scripts/layout_targets.py`` for the targets
+derivative and the UHD derivative (below), runs the scan shift and the
+four-state reset run on every final netlist, the base's floorplan check and
+clock tree report, the five sign-off runs in two waves (the base, the ECO
+and the speed grade, then the compact and the UHD derivatives), and
+``scripts/layout_targets.py`` for the targets
 that the command does not judge (utilization, outline ratio, clock skew and
 insertion delay at every corner). Most of its time is the DRC deck.
 ``make signoff SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``.
@@ -62,8 +71,8 @@ and the ECO, ``make picture-spares`` draws the spare cells' places.
 ``make views`` writes the hand-off views of every form into
 ``build/views/`` (GDS, abstract LEF, Liberty for the func and shift modes at
 three corners, each from a session of its own, netlist, SPEF per corner, SDC
-per mode, pin order); ``make views-base``, ``views-eco``, ``views-fast`` and
-``views-compact`` write one form's. ``make views-test`` shows their checks
+per mode, pin order); ``make views-base``, ``views-eco``, ``views-fast``,
+``views-compact`` and ``views-uhd`` write one form's. ``make views-test`` shows their checks
 failing on bad views. The shift models take their constraints from
 ``constraints/models/``, apart from the SDC files of ``constraints/``,
 which are inputs of synthesis and of the floorplan.
@@ -115,9 +124,33 @@ gives the nets across each channel's mouth against its tracks, the global
 router's overflow per channel and the routed length of the SRAM buses.
 
 In ``make signoff`` the compact derivative's layout is built beside the
-ECO's and the grade's, and its sign-off run starts when the base's ends, so
-that no more than three run at once (``compact.log``). ``make
-release-compact`` runs the release bars on it.
+ECO's and the grade's, and its sign-off run starts in the second wave,
+beside the UHD derivative's (``compact.log``). ``make release-compact``
+runs the release bars on it.
+
+
+UHD derivative
+==============
+
+``make uhd-src`` copies ``rtl/``, ``tb/``, ``tests/unit/`` and
+``tests/cases/`` into ``build/uhd/src`` and applies ``uhd/rtl.patch`` and
+then ``uhd/tb.patch`` without fuzz; the patched model check generator then
+writes the copy's check file. ``make uhd-TARGET`` runs any target of the
+flow for the UHD derivative ``rccb_uhd`` in ``build/uhd/`` on that copy,
+with the 1024x64 SRAM, its own layout configuration
+(``flow/config_uhd.mk``: outline and channel heights), the compact
+derivative's channel, placement and tree scripts, and its sign-off
+configuration (``signoff/rccb_uhd.toml``, design ``uhd/design.json``): for
+example ``make uhd-synth``, ``make uhd-place`` or ``make uhd-final``.
+``UHD_BUILD_DIR`` moves the whole build, copy included, for a trial beside
+it. ``make uhd-floorplan-check`` holds the placed layout to the UHD target
+set and the base's pin order; ``make uhd-clock-tree-report`` and ``make
+uhd-equivalence-final`` are as for the grade. The placement report
+(``place_timing.rpt``) gives each SRAM's read slack at zero skew.
+
+In ``make signoff`` its layout is built beside the others' and its sign-off
+run goes in the second wave (``uhd.log``, ``layout_targets_uhd.txt``).
+``make release-uhd`` runs the release bars on it.
 
 
 The ECO

@@ -7,7 +7,7 @@ Signal pins lie on the west, south and east edges on Metal2 and Metal3, and
 the supplies are TopMetal1 straps across the core. The block uses Metal1 to
 TopMetal1 and leaves TopMetal2 to the chip.
 
-There are two revisions, a speed grade and a compact derivative. The base
+There are two revisions, a speed grade and two derivatives. The base
 revision ``rccb`` is the signed-off block at 115 MHz; from release 1.3 it
 carries spare cells (section Spare cells and later metal changes below).
 The revision ``rccb_eco`` adds the edge stop to the chroma smoother through
@@ -16,7 +16,9 @@ metal and via shapes alone, on the base's cells. The speed grade
 straps with the pixel clock at 135 MHz (section Speed grade below). The
 compact derivative ``rccb_compact`` is the base's netlist at 115 MHz in a
 die of 80 % of the base's, with its own outline, pin places and straps
-(section Compact derivative below). All four have the ports of the
+(section Compact derivative below). The UHD derivative ``rccb_uhd`` is the
+engine for lines of up to 3,840 pixels, with ten 1024x64 SRAMs, in a die of
+its own (section UHD derivative below). All five have the ports of the
 *RCCB engine interface*, and in each the module, the abstract macro and the
 timing model cell are named ``rccb``. Each one's views are written from its
 own final layout, so its own pin table, abstract and models are the ones to
@@ -580,6 +582,74 @@ Every SRAM is clocked ahead of its capture registers by 0.47 to 0.57 ns at
 the slow corner (*RCCB color reconstruction engine specification*, section
 Compact derivative). Every clock leaf keeps at least two of its eight places
 free, 3,569 places on the pix_clk leaves and 101 on the hclk leaves in all.
+
+UHD derivative
+==============
+
+``rccb_uhd`` serves a sensor with lines of up to 3,840 pixels (3840 x 2160
+at up to 27 frames per second). Its function, clocks, constraints, port
+budgets and latency rule are the base's, and so are its ports and the order
+of its pins along each edge; its SRAMs, outline, pin places and supply
+straps are its own, so it takes a place of its own in the chip's floorplan
+and grid. Its LINE_WIDTH register takes 64 to 3,840 and resets to 3,840
+(*RCCB engine interface*, section UHD derivative), so software written for
+the base must not rely on bit 11 being ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rccb``
+     - ``rccb_uhd``
+   * - outline
+     - 2,511.84 x 1,591.38 um, 3.997 mm2
+     - 3,213.60 x 2,060.10 um, 6.620 mm2
+   * - core, from (30.24, 30.24)
+     - 2,451.36 x 1,530.90 um
+     - 3,153.12 x 1,999.62 um
+   * - west pins, Metal3 (34)
+     - y 627.48 to 766.08, 4.20 um pitch
+     - y 800.10 to 897.12, 2.94 um pitch
+   * - south pins, Metal2 (104)
+     - x 946.56 to 1,564.80, about 6.0 um pitch
+     - x 1,297.44 to 1,915.68, about 6.0 um pitch
+   * - east pins, Metal3 (76)
+     - y 633.78 to 759.78, 1.68 um pitch
+     - y 801.36 to 895.86, 1.26 um pitch
+   * - TopMetal1 supply straps, 4.0 um wide
+     - 49 VDD at x = 35.24 + 50 n, 49 VSS at x = 60.24 + 50 n
+     - 63 VDD at x = 35.24 + 50 n, 63 VSS at x = 60.24 + 50 n (n = 0 to 62), y 30 to 2,030 um
+
+The west and east pins face channels W2 and E2, the south pins the span
+between the SRAM columns (x 814.72 to 2,398.56 um). The pin and supply
+tables of its views give each shape, and the abstract closes Metal1 to
+TopMetal1 over the whole outline, pins aside, as the base's does.
+
+The chip takes the derivative's own abstract, netlist, GDS, parasitics and
+timing models of both modes at each corner. Its clock tree balances to the
+derivative's insertion delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``rccb``
+     - ``rccb_uhd``
+   * - pix_clk
+     - 2.756 / 1.762 / 1.222 ns
+     - 2.271 / 1.428 / 0.969 ns
+   * - hclk
+     - 0.627 / 0.429 / 0.321 ns
+     - 0.533 / 0.349 / 0.247 ns
+
+These are the mean clock arrivals at the block's registers, slow / typical
+/ fast, from the derivative's first sign-off run (``uhd_first``) and run
+``full_9`` of the base.
+
+Every SRAM is clocked ahead of its capture registers by 0.48 to 0.58 ns at
+the slow corner (*RCCB color reconstruction engine specification*, section
+UHD derivative), and every clock leaf keeps at least two of its eight
+places free (1,816 on the pix_clk leaves and 99 on the hclk leaves).
 
 Spare cells and later metal changes
 ===================================
