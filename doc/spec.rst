@@ -1121,7 +1121,9 @@ address tie ``9'd0``. The cycle count within a line, ``tm_cyc``, stays 11
 bits: the largest value any unit compares it with is 1,941 (the last output
 cycle of a 3,840-pixel line), below its ceiling of 2,047, and the timer's
 16-bit period counter, 12-bit row count (2,160 lines and 5 flush lines)
-and 32-cycle minimum blanking are unchanged.
+and 32-cycle minimum blanking are unchanged. ``tm_cyc`` stops at 2,047 in a
+longer line, as in the base; the derivative's widths test runs one
+3,836-pixel frame at a 2,118-cycle line period to cover that.
 
 The derivative has 21 more registers than the base (one address bit in each
 SRAM wrapper, one in the window, three in the clear delay, four in the
