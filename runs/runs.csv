@@ -49,3 +49,10 @@ full_9_fast,9af1909,sign-off of rccb_fast (clean checkout of all four),0.169,0.0
 full_9_compact,9af1909,sign-off of rccb_compact (clean checkout of all four),0.501,0.000,0.109,13,0,2212797
 release_3,9af1909,release sign-off of rccb with spare cells (clean checkout),0.625,0.000,0.087,,0,2254670
 release_eco_2,9af1909,release sign-off of rccb_eco as a metal-only ECO (clean checkout),0.530,0.000,0.087,,0,2254670
+uhd_outline_a,60c8944,global route of rccb_uhd trial A (channels 132/155/102 um; first patch's netlist),0.418,0.000,0.080,4,,3343015
+uhd_outline_b,60c8944,detailed route of rccb_uhd trial B (channels 113/132/91 um),0.479,0.000,0.078,15,0,3344336
+uhd_outline_c,60c8944,global route of rccb_uhd trial C (channels 98/117/76 um; first patch's netlist; E2 overflow),0.326,0.000,0.078,87,,3343440
+uhd_outline_d,60c8944,detailed route of rccb_uhd trial D (channels 98/132/76 um; chosen),0.531,0.000,0.073,21,0,3343204
+uhd_outline_e,60c8944,global route of rccb_uhd trial E (channels 98/136/76 um),0.315,0.000,0.087,19,,3346883
+uhd_first,095e4ac,first sign-off of rccb_uhd (frozen check could not read the base's layout),0.530,0.000,0.101,21,0,3350657
+uhd_second,da69e00,sign-off of rccb_uhd: lock design bench mutants coverage gatesim power frozen with the final bench,,,,,,
