@@ -1127,8 +1127,9 @@ longer line, as in the base; the derivative's widths test runs one
 
 The derivative has 21 more registers than the base (one address bit in each
 SRAM wrapper, one in the window, three in the clear delay, four in the
-smoother and three width bits). Its first synthesis gave 32,049 cells (the
-base: 32,084; the difference is within the spread between runs).
+smoother and three width bits). Its first synthesis gave 32,039 standard
+cells (the base: 32,084; the difference is within the spread between
+runs).
 
 SRAM read
 ---------
