@@ -65,8 +65,10 @@ SIGNOFF_ECO_CONFIG = signoff/rccb_eco.toml
 SIGNOFF_ECO_OUT = $(BUILD_DIR)/signoff/eco
 SIGNOFF_FAST_OUT = $(BUILD_DIR)/signoff/fast
 SIGNOFF_COMPACT_OUT = $(BUILD_DIR)/signoff/compact
+SIGNOFF_UHD_OUT = $(BUILD_DIR)/signoff/uhd
 FAST_LAYOUT = $(BUILD_DIR)/fast/flow
 COMPACT_LAYOUT = $(BUILD_DIR)/compact/flow
+UHD_LAYOUT = $(BUILD_DIR)/uhd/flow
 
 # $(1) name of the part, $(2) command; its log and exit status go to build/signoff
 define side_by_side
