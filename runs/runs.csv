@@ -56,3 +56,4 @@ uhd_outline_d,60c8944,detailed route of rccb_uhd trial D (channels 98/132/76 um;
 uhd_outline_e,60c8944,global route of rccb_uhd trial E (channels 98/136/76 um),0.315,0.000,0.087,19,,3346883
 uhd_first,095e4ac,first sign-off of rccb_uhd (frozen check could not read the base's layout),0.530,0.000,0.101,21,0,3350657
 uhd_second,da69e00,sign-off of rccb_uhd: lock design bench mutants coverage gatesim power frozen with the final bench,,,,,,
+full_10,7c316f1,clean-checkout make signoff of all five: first wave passed; the UHD run had no output folder (stopped),,,,,,
