@@ -57,3 +57,9 @@ uhd_outline_e,60c8944,global route of rccb_uhd trial E (channels 98/136/76 um),0
 uhd_first,095e4ac,first sign-off of rccb_uhd (frozen check could not read the base's layout),0.530,0.000,0.101,21,0,3350657
 uhd_second,da69e00,sign-off of rccb_uhd: lock design bench mutants coverage gatesim power frozen with the final bench,,,,,,
 full_10,7c316f1,clean-checkout make signoff of all five: first wave passed; the UHD run had no output folder (stopped),,,,,,
+full_11,df9dee8,sign-off of rccb with spare cells (clean checkout of all five),0.625,0.000,0.087,,0,2254670
+full_11_eco,df9dee8,sign-off of rccb_eco as a metal-only ECO (clean checkout of all five),0.530,0.000,0.087,,0,2254670
+full_11_fast,df9dee8,sign-off of rccb_fast (clean checkout of all five),0.169,0.000,0.075,,0,2203910
+full_11_compact,df9dee8,sign-off of rccb_compact (clean checkout of all five),0.501,0.000,0.109,13,0,2212797
+full_11_uhd,df9dee8,sign-off of rccb_uhd (clean checkout of all five),0.530,0.000,0.101,21,0,3350657
+release_uhd_1,df9dee8,release sign-off of rccb_uhd (clean checkout),0.530,0.000,0.101,21,0,3350657
