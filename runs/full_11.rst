@@ -6,7 +6,8 @@ locked limits, with an empty build folder and an empty ``HOME``, as run
 ``full_10`` with the second wave's names defined. It took 59.0 minutes.
 The machine had at most 40.2 GB in use (sampled every 30 s), in the first
 wave, while CI (``.ci/run`` on another fresh clone of df9dee8, 750 s,
-passed) ran beside it. Then ``make views`` and ``make release-uhd`` in the
+passed) ran beside it; the second wave, the compact and the UHD
+derivatives together, took at most 28.9 GB. Then ``make views`` and ``make release-uhd`` in the
 same build.
 
 Layouts
