@@ -280,10 +280,12 @@ drop, routing, antennas, DRC, LVS, frozen, goals and record).
   the router's layer jumps (one jumper in run `eco_metal_1`); connecting a
   group's diode is not scripted.
 - The smoother's clock enable stuck at 1 and line 1 counted as a smoothing
-  line change no output in any run, in every form. Only the probes of the extra bench
-  catch them, and an extra bench does not count at a release, where both
-  survive in every form (96.7 % and 95.0 % caught). That they change no
-  output is not proved.
+  line change no output in any run, in every form. Only the probes of the
+  extra bench catch them, and an extra bench does not count at a release,
+  where both survive in the four earlier forms (96.7 % and 95.0 % caught);
+  in the UHD derivative's release run the first was set aside by rule and
+  the second survived (100 % and 95.0 %). That they change no output is not
+  proved.
 - Sign-off's rtl check rests on 20,000 random cycles for about 350 of some
   19,600 compare points in each (226 of 19,680 in the UHD derivative; the
   clear interpolator's divider output); the equivalence tool proves the
