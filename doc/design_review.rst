@@ -262,7 +262,7 @@ layout runs (``uhd_outline``).
    * - 46
      - The bench's probes bind to the 512x64 macro with a 9-bit address, so on the 1024x64 nothing binds; the model stores the width masked to a multiple of four, clamps at 1,920 and defaults to 1,920 (3,840 becomes 1,792); the register tests expect 1,920-based values. A plain extra read stage would leave the SRAM read a one-cycle path and move the latency constant.
      - high
-     - A bench patch changes the model, the register tests, the probes and the model check file's generator; the read keeps one cycle with a designed SRAM clock lead, so the latency constant stays 24.
+     - A bench patch changes the model, the register tests and the probes (the model check file's generator needs no change: its cases are 64 to 68 pixels wide and the clamp lives in the model); the read keeps one cycle with a designed SRAM clock lead, so the latency constant stays 24.
      - the derivative's bench, mutants and coverage; its latency goals
    * - 47
      - Run ``full_9`` peaked at 41.2 of 47 GB with three sign-off runs and CI, DRC time follows the core area (about 1.7 times the base's), and CI took 12.8 of about 20 minutes.

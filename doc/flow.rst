@@ -134,8 +134,8 @@ UHD derivative
 
 ``make uhd-src`` copies ``rtl/``, ``tb/``, ``tests/unit/`` and
 ``tests/cases/`` into ``build/uhd/src`` and applies ``uhd/rtl.patch`` and
-then ``uhd/tb.patch`` without fuzz; the patched model check generator then
-writes the copy's check file. ``make uhd-TARGET`` runs any target of the
+then ``uhd/tb.patch`` without fuzz; the model check generator then writes
+the copy's check file. ``make uhd-TARGET`` runs any target of the
 flow for the UHD derivative ``rccb_uhd`` in ``build/uhd/`` on that copy,
 with the 1024x64 SRAM, its own layout configuration
 (``flow/config_uhd.mk``: outline and channel heights), the compact
