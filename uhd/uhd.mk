@@ -27,7 +27,7 @@ $(UHD_BUILD_DIR)/src.sha256: FORCE
 # Built beside the copy and moved into place, so that a failed copy leaves
 # none. A patch that needs fuzz or leaves a reject fails; a hunk found at an
 # offset is only told. The model's check file is written again by the
-# patched generator.
+# generator in the copy.
 $(UHD_COPY)/.patched: $(UHD_BUILD_DIR)/src.sha256
 	rm -rf $(UHD_COPY).new $(UHD_COPY)
 	mkdir -p $(UHD_COPY).new
