@@ -7,7 +7,7 @@
 UHD_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 UHD_BUILD_DIR ?= $(PROJECT_DIR)/build/uhd
 UHD_COPY = $(UHD_BUILD_DIR)/src
-UHD_PATCHES = $(UHD_DIR)/rtl.patch $(UHD_DIR)/tb.patch
+UHD_PATCHES = $(UHD_DIR)/rtl.patch $(UHD_DIR)/gating.patch $(UHD_DIR)/tb.patch
 UHD_COPY_DIRS = rtl tb tests/unit tests/cases
 UHD_COPY_TOPS = rtl tb tests
 UHD_COPY_FILES = $(sort $(foreach dir,$(UHD_COPY_DIRS),$(wildcard $(PROJECT_DIR)/$(dir)/*)))
