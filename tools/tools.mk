@@ -46,6 +46,20 @@ endef
 SIMULATION_EXE ?= poppy
 simulate_netlist = $(SIMULATION_EXE) sim -f $(2) --top $(3) -nospecify --threads 4 $$(cat $(4)) > $(1) 2>&1
 
+# four-state simulation of RTL under a bench, with the kit's models and
+# without delays, as for netlists: $(1) log, $(2) file list (rtl_file_list),
+# $(3) top, $(4) timescale of files that set none, $(5) plusargs. Relative
+# paths of the list and of the bench are read from the current folder.
+# Exit status 1 on $$error. Two threads, as several runs go side by side.
+simulate_rtl = $(SIMULATION_EXE) sim -f $(2) --top $(3) --timescale $(4) -nospecify --threads 2 $(5) > $(1) 2>&1
+
+# the file list of simulate_rtl: $(1) list, $(2) kit models, whose modules
+# are never tops, $(3) file of include folders, $(4) file of defines
+# (NAME=VALUE), $(5) file of sources in order; one a line in each file
+define rtl_file_list
+	{ for model in $(2); do echo "-v $$model"; done; sed 's/^/-I/' $(3); sed "s/.*/'-D&'/" $(4); cat $(5); } > $(1)
+endef
+
 # the programs this project drives, with their versions
 .PHONY: check-tools
 check-tools:
