@@ -73,3 +73,4 @@ UHD_VARIABLES = BUILD_DIR=$(UHD_BUILD_DIR) \
 
 uhd-%:
 	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(UHD_VARIABLES) $*
+include $(UHD_DIR)/lockstep.mk
