@@ -24,7 +24,7 @@ export CHANNEL_HEIGHTS = 96.0 130.0
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place_compact.tcl
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_compact.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_uhd.tcl
 
 # clock tree: leaves of six loads at most, repeaters every 300 um, each
 # SRAM clocked at a designed lead over its capture registers, then weak

@@ -34,7 +34,23 @@ proc clock_arrival {pin_name} {
 # registers and walk up the tree, through buffers and pairs of inverters
 # so that the edge keeps its sense, to the first net that arrives at least
 # lead_target before the capture registers' mean arrival and has a free
-# place. The SRAM joins that net.
+# place. The SRAM joins that net. Where the capture registers sit behind a
+# clock gate, the walk also passes the gate, and only nets above it may be
+# joined, because below it the macro would see an edge only after a read.
+proc clock_gate_above {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set driver_inst [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
+    if {[regexp {^sg13g2_slgcp_} $driver_master]} { return 1 }
+    if {![regexp {^sg13g2_(buf|inv)_} $driver_master]} { return 0 }
+    set input [$driver_inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+}
+
 foreach {sram_name clock_name} $::sram_clock_pins {
   set sram [$block findInst $sram_name]
   set leaves {}
@@ -55,6 +71,7 @@ foreach {sram_name clock_name} $::sram_clock_pins {
   set capture_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
   set candidate [$block findNet $leaf]
+  set below_gate [clock_gate_above $candidate]
   set inversions 0
   set chosen ""
   while {1} {
@@ -64,14 +81,19 @@ foreach {sram_name clock_name} $::sram_clock_pins {
     set driver_master [[$driver_inst getMaster] getName]
     if {[regexp {^sg13g2_inv_} $driver_master]} {
       incr inversions
-    } elseif {![regexp {^sg13g2_buf_} $driver_master]} {
+      set input [$driver_inst findITerm A]
+    } elseif {[regexp {^sg13g2_buf_} $driver_master]} {
+      set input [$driver_inst findITerm A]
+    } elseif {$below_gate && [regexp {^sg13g2_slgcp_} $driver_master]} {
+      set below_gate 0
+      set input [$driver_inst findITerm CLK]
+    } else {
       break
     }
-    set input [$driver_inst findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} break
     set candidate [$input getNet]
     set source [$candidate getFirstOutput]
-    if {$inversions % 2 || $source eq "NULL"} continue
+    if {$below_gate || $inversions % 2 || $source eq "NULL"} continue
     set arrival [clock_arrival "[[$source getInst] getName]/[[$source getMTerm] getName]"]
     if {$capture_mean - $arrival >= $lead_target && [input_loads $candidate] < $leaf_budget} {
       set chosen $candidate

@@ -140,4 +140,116 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   puts $report [format "%s_lead_launch_ns %.3f" $name [expr {[mean $launch] - $clock_arrival}]]
 }
 puts $report [format "sram_lead_least_ns %.3f" $least_lead]
+
+# Clock gates: the registers behind each, the most loads on a leaf below
+# it, its distance from their centre, and the setup slack of its enable.
+# An SRAM whose capture registers sit behind a gate must take its clock
+# from above that gate.
+proc gated_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock]} {
+      lappend registers $inst
+    } elseif {![$master isBlock]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend registers {*}[gated_registers [$out getNet]]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+proc leaf_loads_below {net} {
+  set most 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$master isSequential] && ![$master isBlock]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          set most [expr {max($most, [leaf_loads_below [$out getNet]])}]
+        }
+      }
+      incr loads -1
+    }
+  }
+  return [expr {max($most, $loads)}]
+}
+
+proc centre {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+
+set units [[$block getTech] getDbUnitsPerMicron]
+set gated_nets {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+  set gclk [[$inst findITerm GCLK] getNet]
+  set registers [gated_registers $gclk]
+  if {![llength $registers]} {
+    error "clock gate [$inst getName] drives no register"
+  }
+  set name [string map {. _ / _} [regsub {[./]u_cell$} [$inst getName] ""]]
+  lassign [centre $registers] x y
+  set box [$inst getBBox]
+  set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $x, ([$box yMin] + [$box yMax]) / 2.0 - $y) / $units}]
+  set slack [get_property [get_pins "[$inst getName]/GATE"] slack_max]
+  if {$slack eq "" || ![string is double $slack] || abs($slack) > 1e9} {
+    error "no setup slack at the enable of [$inst getName]"
+  }
+  puts $report [format "gate_%s_registers %d" $name [llength $registers]]
+  puts $report [format "gate_%s_leaf_loads_max %d" $name [leaf_loads_below $gclk]]
+  puts $report [format "gate_%s_distance_um %.1f" $name $distance]
+  puts $report [format "gate_%s_enable_slack_ns %.3f" $name $slack]
+  foreach register $registers { dict set gated_nets [$register getName] $gclk }
+}
+
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {[[$inst getMaster] getName] ne $sram} continue
+  set gates {}
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set flop [$load getInst]
+      if {[dict exists $gated_nets [$flop getName]]} {
+        dict set gates [[dict get $gated_nets [$flop getName]] getName] 1
+      }
+    }
+  }
+  set name [lindex [split [$inst getName] ./] 0]
+  puts $report [format "%s_capture_gated %d" $name [expr {[dict size $gates] > 0}]]
+  # every net below a capture gate, down to the registers
+  set below {}
+  set frontier [lmap net_name [dict keys $gates] {$block findNet $net_name}]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      dict set below [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isSequential]} continue
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+        }
+      }
+    }
+    set frontier $next
+  }
+  set clock_net [[$inst findITerm A_CLK] getNet]
+  puts $report [format "%s_clock_below_gate %d" $name [dict exists $below [$clock_net getName]]]
+}
 close $report

@@ -29,7 +29,9 @@ outline: its starting utilization is reported with no bound.
 report_clock_tree.tcl): every SRAM clocked at least 0.45 ns ahead of the
 mean clock of its capture registers, and no leaf with more than six loads,
 so that two of the cells' eight places stay free; the free places are
-reported for each clock.
+reported for each clock. Each clock gate's enable must meet its setup, and
+no SRAM may take its clock from below the gate of its capture registers;
+in the UHD derivative every SRAM's capture registers sit behind a gate.
 """
 
 import glob
@@ -133,6 +135,29 @@ def main():
                     figures[name] = tree[name]
             if tree.get(f"{clock}_leaf_loads_max", LEAF_LOADS + 1) > LEAF_LOADS:
                 failures.append(f"a {clock} leaf carries more than {LEAF_LOADS} loads")
+        gates = sorted(name[len("gate_"):-len("_registers")] for name in tree
+                       if name.startswith("gate_") and name.endswith("_registers"))
+        figures["clock_gates"] = len(gates)
+        for gate in gates:
+            for figure in ("registers", "leaf_loads_max", "distance_um", "enable_slack_ns"):
+                name = f"gate_{gate}_{figure}"
+                if name not in tree:
+                    failures.append(f"the clock tree report has no {name}")
+                else:
+                    figures[name] = tree[name]
+            if tree.get(f"gate_{gate}_leaf_loads_max", 0) > LEAF_LOADS:
+                failures.append(f"a leaf below clock gate {gate} carries more than {LEAF_LOADS} loads")
+            if tree.get(f"gate_{gate}_enable_slack_ns", 0) < 0:
+                failures.append(f"the enable of clock gate {gate} misses its setup by {-tree[f'gate_{gate}_enable_slack_ns']:.3f} ns")
+        for name, value in sorted(tree.items()):
+            if name.endswith("_clock_below_gate"):
+                figures[name] = value
+                if value != 0:
+                    failures.append(f"{name[:-len('_clock_below_gate')]} takes its clock from below its capture registers' gate")
+        if options["--target"] == "uhd":
+            gated = [name for name, value in tree.items() if name.endswith("_capture_gated") and value == 1]
+            if len(gated) != 10:
+                failures.append(f"{len(gated)} of the 10 SRAMs have their capture registers behind a clock gate")
 
     if "start_utilization_pct" in figures and grade:
         pass

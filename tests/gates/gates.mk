@@ -76,6 +76,10 @@ layout-targets-test:
 	grep -q "FAIL a pix_clk leaf carries more than 6 loads" $(GATES_BUILD)/layout_targets_bad/run_grade.log
 	grep -q "FAIL the clock tree report has no hclk_free_leaf_places" $(GATES_BUILD)/layout_targets_bad/run_grade.log
 	grep -q "FAIL unread line in .*clock_tree_bad.txt" $(GATES_BUILD)/layout_targets_bad/run_grade.log
+	grep -q "FAIL a leaf below clock gate u_sram_cd0_u_capture_gate carries more than 6 loads" $(GATES_BUILD)/layout_targets_bad/run_grade.log
+	grep -q "FAIL the enable of clock gate u_sram_cd0_u_capture_gate misses its setup by 0.120 ns" $(GATES_BUILD)/layout_targets_bad/run_grade.log
+	grep -q "FAIL the clock tree report has no gate_u_sram_cd1_u_capture_gate_enable_slack_ns" $(GATES_BUILD)/layout_targets_bad/run_grade.log
+	grep -q "FAIL u_sram_cd0 takes its clock from below its capture registers' gate" $(GATES_BUILD)/layout_targets_bad/run_grade.log
 	mkdir -p $(GATES_BUILD)/layout_targets_bad/compact
 	cp $(PROJECT_DIR)/tests/cases/layout_targets_bad_compact.json $(GATES_BUILD)/layout_targets_bad/compact/report.json
 	! python3 $(PROJECT_DIR)/scripts/layout_targets.py --target compact --clock-tree $(PROJECT_DIR)/tests/cases/clock_tree_bad.txt \
@@ -87,8 +91,10 @@ layout-targets-test:
 	grep -q "FAIL a pix_clk leaf carries more than 6 loads" $(GATES_BUILD)/layout_targets_bad/compact/run.log
 	mkdir -p $(GATES_BUILD)/layout_targets_bad/uhd
 	cp $(PROJECT_DIR)/tests/cases/layout_targets_bad_uhd.json $(GATES_BUILD)/layout_targets_bad/uhd/report.json
-	! python3 $(PROJECT_DIR)/scripts/layout_targets.py --target uhd $(PROJECT_DIR)/tests/cases/layout_targets_bad.log \
+	! python3 $(PROJECT_DIR)/scripts/layout_targets.py --target uhd --clock-tree $(PROJECT_DIR)/tests/cases/clock_tree_bad.txt \
+	  $(PROJECT_DIR)/tests/cases/layout_targets_bad.log \
 	  $(GATES_BUILD)/layout_targets_bad/uhd $(GATES_BUILD)/layout_targets_bad/uhd/out.txt > $(GATES_BUILD)/layout_targets_bad/uhd/run.log
 	grep -q "FAIL die area 6798330 um2 is more than 6620700 um2" $(GATES_BUILD)/layout_targets_bad/uhd/run.log
+	grep -q "FAIL 1 of the 10 SRAMs have their capture registers behind a clock gate" $(GATES_BUILD)/layout_targets_bad/uhd/run.log
 	grep -qF "FAIL starting utilization 61.2 % lies outside (49.2, 51.2)" $(GATES_BUILD)/layout_targets_bad/uhd/run.log
 	@echo "layout target script fails on a bad outline, report and clock tree, as it should"
