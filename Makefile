@@ -28,7 +28,8 @@ test ci:
 	  layout-targets-test views-scripts-test
 	$(MAKE) --no-print-directory fast-place fast-early fast-floorplan-check
 	$(MAKE) --no-print-directory compact-place compact-early compact-floorplan-check size-drivers-test
-	$(MAKE) --no-print-directory uhd-place uhd-early uhd-floorplan-check uhd-equivalence uhd-lockstep uhd-lockstep-test
+	$(MAKE) --no-print-directory uhd-place uhd-early uhd-floorplan-check uhd-equivalence uhd-lockstep uhd-lockstep-test \
+	  uhd-gate-duty power-split-test
 
 # lock, design and the testbench on the RTL, with mutants and coverage
 bench:
