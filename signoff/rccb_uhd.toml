@@ -97,6 +97,22 @@ defines = { MODEL_CHECK_FILE = '"build/uhd/src/tests/cases/model_check.hex"' }
 timescale = "1ns/1ps"
 plusargs = { "probes,test=frames" = "+test=frames", "probes,test=widths" = "+test=widths", "probes,test=markers" = "+test=markers", "probes,test=pixreset" = "+test=pixreset" }
 
+# The design's bench with probes of the derivative's own clock gates
+# (uhd/rccb_gate_probes.sv), bound like those above. An enable stuck open
+# changes no output, so the probes compare each gate's clock with the
+# macro's accesses, the ports or the bench's expected frames. The runs are
+# the tests that drive every gate's events: settings writes, copies and
+# frame ends, resets on either side, marker faults, register pipelining,
+# late acknowledges and the widest lines.
+[[extra_bench]]
+top = "rccb_tb"
+files = ["build/uhd/src/tb/rccb_model_pkg.sv", "build/uhd/src/tb/rccb_pattern_pkg.sv", "build/uhd/src/tb/rccb_expected_frame_pkg.sv",
+         "build/uhd/src/tb/rccb_ahb_master.sv", "build/uhd/src/tb/rccb_tb.sv", "uhd/rccb_gate_probes.sv"]
+inc = ["build/uhd/src/tb"]
+defines = { MODEL_CHECK_FILE = '"build/uhd/src/tests/cases/model_check.hex"' }
+timescale = "1ns/1ps"
+plusargs = { "gates,test=frames" = "+test=frames", "gates,test=pixreset" = "+test=pixreset", "gates,test=hreset" = "+test=hreset", "gates,test=markers" = "+test=markers", "gates,test=regs" = "+test=regs", "gates,test=lateack" = "+test=lateack", "gates,test=widths" = "+test=widths" }
+
 # The derivative keeps the base's ports and the order of its pins along
 # each edge; the outline, pin places and grid are its own.
 [frozen]
