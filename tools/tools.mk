@@ -40,6 +40,63 @@ define check_equivalence
 	cd $(1) && $(EQUIVALENCE_EXE) --config job.yaml > run.log 2>&1; status=$$?; grep "Verdict" run.log; exit $$status
 endef
 
+# one unit synthesized on its own, for area and without constraints:
+# $(1) output folder, $(2) top, $(3) sources
+synthesize_unit = SRAM_NAME=$(SRAM_NAME) NUM_CORES=$(NUM_CORES) $(SYNTHESIS_EXE) $(TOOLS_DIR)/synth_unit.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
+EQUIVALENCE_GATING_JOB = $(TOOLS_DIR)/eqcheck_gating.yaml
+
+# Equivalence of a netlist with clock gates against RTL without them, each
+# library clock gate standing for the enable of its registers, in folder
+# $(1) (a real path): $(2) top of the RTL, $(3) its sources, $(4) top of
+# the netlist, $(5) netlist, $(6) its stages of synthesis, $(7) clocks,
+# $(8) reset input, active low, from which the proof starts (empty: from
+# any power-up), $(9) inputs held at 0, $(10) outputs left out of both.
+# An input held at 0 is a constant of the job where the RTL has the port,
+# and is tied low in a copy of the netlist where it has none. The call
+# does not fail on a difference: the exit status goes to $(1)/status, and
+# the verdict with the first differing point to $(1)/verdict.
+define check_gating_equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTHESIS_EXE) ref --top $(2) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lib $(PLATFORM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib $(addprefix --remove-port ,$(10)) \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(3) > $(1)/reference.log 2>&1
+	cp $(5) $(1)/in/netlist.v
+	cp $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib $(1)/in/
+	cp -r $(6) $(1)/in/stages
+	@for port in $(10); do \
+	  sed -i -e "1,/);/{s/\b$$port, *//;s/, *$$port)/)/}" -e "s/^\( *\)output \(.*\)\b$$port;/\1wire \2$$port;/" $(1)/in/netlist.v; \
+	  ! grep -q "output .*\b$$port;" $(1)/in/netlist.v || { echo "$$port is still an output of the netlist"; exit 1; }; \
+	done
+	@constants=""; \
+	for port in $(9); do \
+	  if grep -q "^ *input $$port;" $(1)/in/ref.v; then \
+	    constants="$$constants, $$port: 0"; \
+	  elif grep -q "^ *input $$port;" $(1)/in/netlist.v; then \
+	    echo "$$port: tied low in the netlist"; \
+	    sed -i -e "1,/);/{s/\b$$port, *//;s/, *$$port)/)/}" \
+	      -e "s/^\( *\)input $$port;/\1wire $$port;\n\1sg13g2_tielo tie_$$port (.L_LO($$port));/" $(1)/in/netlist.v; \
+	  fi; \
+	done; \
+	golden_x=free; \
+	if grep -Eq "^(x|undriven|full_case|parallel_case) " $(1)/in/ref.findings; then golden_x=dont_care; fi; \
+	{ sed 's/@REFERENCE_TOP@/$(2)/; s/@CANDIDATE_TOP@/$(4)/; s/@SRAM@/$(SRAM_NAME)/' $(EQUIVALENCE_GATING_JOB); \
+	  echo "clock: [$$(echo $(7) | sed 's/ /, /g')]"; \
+	  echo "golden_x: $$golden_x"; \
+	  if [ -n "$(strip $(8))" ]; then \
+	    printf 'mode: reset\nreset: {%s: 0}\nreset_cycles: 1\n' $(8); \
+	  else \
+	    echo "mode: replace"; \
+	  fi; \
+	  if [ $(words $(7)) -gt 1 ]; then echo "control_rule: off"; fi; \
+	  if [ -n "$$constants" ]; then echo "constants: {$${constants#, }}"; fi; \
+	} > $(1)/job.yaml
+	cd $(1) && $(EQUIVALENCE_EXE) --config job.yaml > run.log 2>&1; echo $$? > status
+	@verdict=$$(sed -n 's/.*Verdict: \([A-Z-]* (exit [0-9])\)\(: \([a-z]*-[a-z-]*\)\)\{0,1\}.*/\1 \3/p' $(1)/run.log); \
+	point=$$(sed -n 's/.*Found difference for PO: \([^ ]*\).*/\1/p' $(1)/run.log | head -1); \
+	echo "$${verdict:-no verdict (exit $$(cat $(1)/status))}" | sed "s/ *$$/$${point:+ at $$point}/" > $(1)/verdict; \
+	cat $(1)/verdict
+endef
+
 # four-state simulation of a gate-level netlist with the kit's cell models,
 # without delays: $(1) log, $(2) file list, $(3) top, $(4) plusargs file or
 # /dev/null. Exit status 1 on $$error.
