@@ -29,7 +29,7 @@ test ci:
 	$(MAKE) --no-print-directory fast-place fast-early fast-floorplan-check
 	$(MAKE) --no-print-directory compact-place compact-early compact-floorplan-check size-drivers-test
 	$(MAKE) --no-print-directory uhd-place uhd-early uhd-floorplan-check uhd-equivalence uhd-lockstep uhd-lockstep-test \
-	  uhd-gate-duty power-split-test
+	  uhd-gate-duty power-split-test uhd-gating-equivalence uhd-gating-equivalence-test
 
 # lock, design and the testbench on the RTL, with mutants and coverage
 bench:
@@ -116,6 +116,7 @@ signoff: $(FLOW_WORK)/final.def
 	python3 $(PROJECT_DIR)/scripts/layout_targets.py --target uhd --clock-tree $(UHD_LAYOUT)/clock_tree.txt \
 	  $(UHD_LAYOUT)/logs/ihp-sg13g2/$(DESIGN_NAME)/base/2_1_floorplan.log \
 	  $(SIGNOFF_UHD_OUT) $(BUILD_DIR)/signoff/layout_targets_uhd.txt
+	$(MAKE) --no-print-directory uhd-power-split
 
 # the release bars on each form's layout
 release:

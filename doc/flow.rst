@@ -148,6 +148,25 @@ set and the base's pin order; ``make uhd-clock-tree-report`` and ``make
 uhd-equivalence-final`` are as for the grade. The placement report
 (``place_timing.rpt``) gives each SRAM's read slack at zero skew.
 
+``make uhd-gating-equivalence`` checks the gated RTL against release 1.4's
+RTL (``rtl/`` with ``uhd/rtl.patch`` alone) in
+``build/uhd/gating_equivalence``, with each clock gate taken as the enable
+of its registers and ``test_mode`` low. Each unit is synthesized alone and
+checked against its release 1.4 form, and the whole engine is checked on
+the flow's netlist. The settings transfer and the register file must
+prove. The whole engine, the SRAM wrapper and the window differ from
+release 1.4 in idle cycles at their own ports (the SRAM pins, the capture
+registers and the window's output), and the check does not find the
+relation that shows the recombination's outputs equal from a reset on.
+These four are recorded in ``summary.txt`` without failing the target, and
+the lockstep run (``make uhd-lockstep``) covers them.
+``uhd/rccb_recombine_delayed_valid.sv`` gives the recombination release
+1.4's ports, with ``out_valid`` made from ``out_enable`` as the line timer
+makes it. ``make uhd-gating-equivalence-test`` checks a copy of the settings
+transfer whose pixel shadows are clocked in reset alone, and passes only if
+that copy ends not equivalent. ``tools/README.rst`` gives the jobs and
+their results.
+
 In ``make signoff`` its layout is built beside the others' and its sign-off
 run goes in the second wave (``uhd.log``, ``layout_targets_uhd.txt``).
 ``make release-uhd`` runs the release bars on it.

@@ -75,3 +75,4 @@ uhd-%:
 	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(UHD_VARIABLES) $*
 include $(UHD_DIR)/lockstep.mk
 include $(UHD_DIR)/power.mk
+include $(UHD_DIR)/equivalence.mk
