@@ -23,7 +23,9 @@ and 42 from the first metal-only ECO runs (``eco_metal_1``). The UHD
 derivative ``rccb_uhd``: rows 43 to 47 come from the review of its plan,
 rows 48 to 50 from its first synthesis and a review of its RTL patch
 before its layout scripts were written, and rows 51 to 53 from its first
-layout runs (``uhd_outline``).
+layout runs (``uhd_outline``). The derivative's power recovery by clock
+gating: rows 54 to 57 come from the review of its plan, before the RTL;
+rows 58 to 62 from the gated RTL's unit benches, its first layouts and its equivalence jobs.
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +301,48 @@ layout runs (``uhd_outline``).
      - high
      - Channel 2 takes 132.26 um (73 % of its tracks used); channels 1 and 3 keep 98.24 and 75.60 um.
      - run record ``uhd_outline``; the derivative's sign-off (routing)
+   * - 54
+     - The SRAM clock lead step starts at the leaf net of an SRAM's capture registers and walks up through buffers and inverters only. With the capture registers behind a gate, every net it reaches lies below the gate: with one leaf level (about 0.2 ns) no net is 0.45 ns early and the step fails for all ten SRAMs, and with two levels it joins ``A_CLK`` to the gated clock, so the macro sees an edge only after a read and never makes one.
+     - high
+     - The step passes the capture registers' gate and joins only a net above it. The lead is still measured to the gated capture registers. With no gate on the path, as in the speed grade and the compact derivative, the step does what it did.
+     - clock tree report (lead, mean and earliest, and whether each SRAM's clock lies below its capture gate) judged by the layout targets, with a bad-input case; the gate-level bench and equivalence of the final netlist; the released DEFs' checksums
+   * - 55
+     - Reads and writes of an SRAM alternate with different addresses: the clear delay reads word a and writes word a-5 in the next cycle, so an address register gated on writes would read at the previous write's address, 24 pixels to the left. A line buffer not written in a line would read one word all line.
+     - high
+     - Only the write data is gated on a write. The address register stays on the free-running clock.
+     - lockstep run of the gated and the released RTL on every bench test; the derivative's bench
+   * - 56
+     - A workload line is 128 active cycles and 32 of blanking (20 %), the product's 1,920 and 32 (1.6 %). A budget that counts about 2 mW from gating the pipeline in the blanking keeps about 0.16 mW of it at the product's timing, so the goal could pass at the workload while the product gains about 8 %.
+     - medium
+     - The 7.1 mW is budgeted from savings within active lines (the SRAM banks at their real rates, the settings registers), and the power at the product's line timing is estimated from the per-instance report and given beside the workload's.
+     - the power split of the sign-off run (``scripts/power_split.py``); specification section UHD power recovery; README
+   * - 57
+     - The window loads its first column a cycle before it shifts and mirrors the last column a cycle after its column valid falls, so a gate on either signal alone breaks the first or the last output pair of every line. The output register loads zeros in the cycle after its enable falls, so a gate on that enable alone holds the last pair while ``out_valid`` is low.
+     - medium
+     - The window is clocked on column valid or shift, the output register on enable or valid. Every enable is derived from the RTL bank by bank.
+     - lockstep run, and its bad-input case with the window clocked on column valid alone (mismatch in 10 of 11 tests); the derivative's bench
+   * - 58
+     - A register with an asynchronous reset behind a gate takes the reset in a two-state simulator only at a clock edge when the reset is low from time zero with no falling edge. The register file's unit bench read zero for every setting after reset (16 mismatches at 101 ns).
+     - medium
+     - The gates of registers with a reset are also open while that reset is asserted. In silicon the reset acts as a level, so the extra edges change nothing.
+     - unit benches of the register file and the settings transfer; lockstep tests ``pixreset`` and ``hreset``
+   * - 59
+     - Global placement treats a gated clock as a clock net, so it leaves each gate where its enable pulls it: the shadow gate stood 233 um from the centre of its registers in the first gated layout.
+     - low
+     - After global placement each gate is moved to the centre of its registers (at most 31.5 um from it after legalization).
+     - clock tree report (each gate's distance from its registers)
+   * - 60
+     - The repair after the tree split the loads of ``hresetn`` and left four reset pins on the port net itself, which the electrical check's port buffer rule failed (run ``uhd_gated_2``).
+     - medium
+     - After the tree's repair, an input port that drives anything but buffers and inverters gets a buffer of its own.
+     - the derivative's sign-off (electrical)
+   * - 61
+     - The probes of the locked bench follow every clock gate cell whose instance path holds ``u_smoother`` as the smoother's gate, so a gate added inside the smoother would fail their even-line check.
+     - low
+     - No new gate is placed in the smoother. The new gates' own probes are in a bench file of their own.
+     - the derivative's extra benches
+   * - 62
+     - The capture gate's enable (``read_done_q``) is cleared by the pixel reset, so a read that completes in a cycle in which that reset is asserted is not captured, where release 1.4 captures it. The equivalence job of the SRAM wrapper against release 1.4's shows the difference with a memory model in place of the macro.
+     - low
+     - None: after a pixel reset the capture register holds a word of the abandoned frame in either form, and the frame that follows reads every word before it uses it. This rests on the lockstep tests, not on a proof for every reset timing.
+     - lockstep tests ``pixreset`` and ``hreset``; the derivative's bench

@@ -90,18 +90,18 @@ rccb_uhd,bench_cycles,85193
 rccb_uhd,bench_latency_offset_max_cycles,24
 rccb_uhd,bench_latency_offset_min_cycles,24
 rccb_uhd,bench_out_pixels_per_cycle,2
-rccb_uhd,cell_area_um2,711196
+rccb_uhd,cell_area_um2,711185
 rccb_uhd,core_area_um2,6.30504e+06
 rccb_uhd,die_area_um2,6.62034e+06
 rccb_uhd,die_aspect_ratio,1.55992
-rccb_uhd,excepted_endpoints,636
+rccb_uhd,excepted_endpoints,632
 rccb_uhd,exceptions,14
-rccb_uhd,hold_slack_ns,0.101277
+rccb_uhd,hold_slack_ns,0.121637
 rccb_uhd,latency_offset_spread_cycles,0
 rccb_uhd,max_delays_ns,8
 rccb_uhd,period_ns,8.695
-rccb_uhd,power_mw,70.6955
-rccb_uhd,setup_slack_ns,0.529733
-rccb_uhd,synth_cells,32039
-rccb_uhd,timed_endpoints,24547
-rccb_uhd,wire_length_um,2.61194e+06
+rccb_uhd,power_mw,59.5142
+rccb_uhd,setup_slack_ns,0.6526
+rccb_uhd,synth_cells,31461
+rccb_uhd,timed_endpoints,24651
+rccb_uhd,wire_length_um,2.59581e+06
