@@ -1012,10 +1012,11 @@ function, pixel formats, ports, modes, clocks (``pix_clk`` 115 MHz, ``hclk``
 base's. What changes is the depth of every line store, the width of every
 count of pixels, pairs, columns and words, and the outline.
 
-The derivative's RTL and testbench are the frozen ones with two patches
-applied to a copy (``uhd/rtl.patch``, then ``uhd/tb.patch``; ``make
-uhd-src`` builds the copy in ``build/uhd/src``), so the base's files,
-netlist and layouts stay as released.
+The derivative's RTL and testbench are the frozen ones with patches
+applied to a copy (``uhd/rtl.patch``, from release 1.5 the clock gates of
+``uhd/gating.patch``, then ``uhd/tb.patch``; ``make uhd-src`` builds the
+copy in ``build/uhd/src``), so the base's files, netlist and layouts stay
+as released.
 
 Line schedule and frame rate
 ----------------------------
@@ -1212,3 +1213,381 @@ The tree is the speed grade's kind, as the compact derivative's (section
 Compact derivative, Clock tree): repeaters every 300 um, leaves of at most
 six loads, the SRAM leads above, weak drivers sized after the tree and in
 the routed timing ECO, which repairs hold to 0.1 ns.
+
+UHD power recovery
+==================
+
+From release 1.5 the UHD derivative is clock-gated bank by bank, for at
+most 63.6 mW on the bench's workload at the same rate, 90 % of release
+1.4's 70.7 mW. Function, outline, pins, grid, clocks, modes, budgets and
+latency are release 1.4's. The gates are a patch of their own
+(``uhd/gating.patch``), applied after the widths patch, so release 1.4's
+RTL stays at hand for the lockstep run below. The derivative's RTL was
+frozen again at commit e7840c4, which added that patch.
+
+Where the power goes
+--------------------
+
+Release 1.4 clocks every register but the smoother's on every cycle. Its
+power on the workload (run ``full_11``), split by ``scripts/power_split.py``
+from the sign-off's per-instance report, is given below against release
+1.5's (run ``uhd_gated_3``). A free-running ``pix_clk`` register whose data never
+changes takes 4.91 uW for its clock pin alone, an ``hclk`` register 2.16 uW.
+
+.. list-table:: Power by group (mW), workload and estimated at the product's line timing
+   :header-rows: 1
+
+   * - Group
+     - Release 1.4
+     - Release 1.5
+     - Release 1.4, product
+     - Release 1.5, product
+   * - Registers
+     - 29.88
+     - 23.64
+     - 31.15
+     - 25.50
+   * - SRAM macros
+     - 21.88
+     - 19.41
+     - 26.90
+     - 23.87
+   * - Clock network
+     - 8.68
+     - 7.08
+     - 8.68
+     - 7.30
+   * - Other logic
+     - 10.25
+     - 9.38
+     - 12.60
+     - 11.53
+   * - Total
+     - 70.70
+     - 59.51
+     - 79.33 (est.)
+     - 68.21 (est.)
+
+The workload (the bench's ``workload`` test) has lines of 128 active
+cycles and 32 of blanking, so 20 % of its cycles are blanking, against
+1.6 % in the product (1,920 active cycles and 32 of blanking). The product
+figure is an estimate from the same report: a gated bank and the clock
+buffers below its gate are scaled with its gate's enable share at the
+product's timing, a free-running register keeps its clock part and scales
+the rest, and logic and SRAMs scale with the share of active cycles
+(0.984 against 0.8). The estimate leaves out vertical blanking and events
+once a frame, and it takes no idle part for the SRAMs and the logic.
+
+.. list-table:: Power by unit (mW), workload; registers and SRAMs by instance name, logic and clock buffers at the top level
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.4
+     - Release 1.5
+   * - u_sram_lb0 to lb3
+     - 14.42
+     - 11.97
+   * - u_sram_cr0, cr1
+     - 6.77
+     - 5.81
+   * - u_sram_cd0 to cd2
+     - 5.91
+     - 3.33
+   * - u_sram_cr2
+     - 2.27
+     - 1.89
+   * - u_xfer
+     - 1.18
+     - 0.12
+   * - u_regs
+     - 0.33
+     - 0.03
+   * - u_window
+     - 3.18
+     - 2.88
+   * - u_interp
+     - 5.83
+     - 5.41
+   * - u_smoother
+     - 5.35
+     - 5.30
+   * - u_recombine
+     - 3.99
+     - 3.95
+   * - u_clear_delay, u_upsample, u_timer, resets
+     - 2.54
+     - 2.47
+   * - top level: clock tree, repair buffers, logic
+     - 18.93
+     - 16.36
+
+Banks and enables
+-----------------
+
+Each bank below is clocked through its own ``rccb_clock_gate``, the kit's
+latch-based gate with ``test_mode`` on its test input, as the smoother's
+is. Its enable is every cycle whose load is used later, derived from the
+RTL. The shares are measured on the workload (``make uhd-gate-duty``): a
+cycle is active when it lies in the 128-cycle span of its line in which
+that gate is most often enabled, which is the span its stage takes after
+the line start. Every other cycle is blanking.
+
+.. list-table:: Gated banks, enable shares on the workload and saving (mW) with the clock buffers below each gate
+   :header-rows: 1
+
+   * - Gate
+     - Bank
+     - Registers
+     - Clock
+     - Enable
+     - Active lines
+     - Blanking
+     - Saving
+     - Saving, product
+   * - ``u_write_gate`` of LB0 to LB3
+     - ``din_q``
+     - 4 x 64
+     - pix_clk
+     - ``req_en & req_we``
+     - 12.1 %
+     - 0.0 %
+     - 1.499
+     - 1.433
+   * - ``u_capture_gate`` of LB0 to LB3
+     - ``rdata_q``
+     - 4 x 56
+     - pix_clk
+     - ``read_done_q``
+     - 50.0 %
+     - 1.1 %
+     - 0.748
+     - 0.562
+   * - ``u_write_gate`` of CD0 to CD2
+     - ``din_q``
+     - 3 x 64
+     - pix_clk
+     - ``req_en & req_we``
+     - 15.8 to 16.2 %
+     - 0.0 %
+     - 1.247
+     - 1.224
+   * - ``u_capture_gate`` of CD0 to CD2
+     - ``rdata_q``
+     - 3 x 56
+     - pix_clk
+     - ``read_done_q``
+     - 16.2 to 16.5 %
+     - 0.1 to 0.2 %
+     - 0.911
+     - 0.861
+   * - ``u_write_gate`` of CR0 and CR1
+     - ``din_q``
+     - 2 x 64
+     - pix_clk
+     - ``req_en & req_we``
+     - 12.0 %
+     - 0.0 %
+     - 0.703
+     - 0.664
+   * - ``u_capture_gate`` of CR0 and CR1
+     - ``rdata_q``
+     - 2 x 64
+     - pix_clk
+     - ``read_done_q``
+     - 48.9 %
+     - 0.6 %
+     - 0.438
+     - 0.336
+   * - ``u_write_gate`` of CR2
+     - ``din_q``
+     - 64
+     - pix_clk
+     - ``req_en & req_we``
+     - 24.1 %
+     - 0.2 %
+     - 0.347
+     - 0.324
+   * - ``u_capture_gate`` of CR2
+     - ``rdata_q``
+     - 30
+     - pix_clk
+     - ``read_done_q``
+     - 24.2 %
+     - 0.2 %
+     - 0.140
+     - 0.125
+   * - ``u_xfer.u_transfer_gate``
+     - transfer registers
+     - 127
+     - hclk
+     - ``commit_clear``
+     - once a frame
+     - —
+     - 0.275
+     - 0.275
+   * - ``u_xfer.u_shadow_gate``
+     - pixel shadows
+     - 127
+     - pix_clk
+     - ``load_q``, reset
+     - once a frame
+     - —
+     - 0.628
+     - 0.634
+   * - ``u_xfer.u_status_gate``
+     - status transfer
+     - 18
+     - pix_clk
+     - ``send``
+     - once a frame
+     - —
+     - 0.085
+     - 0.085
+   * - ``u_xfer.u_count_gate``
+     - frame count
+     - 16
+     - pix_clk
+     - ``ev_frame_done``, reset
+     - once a frame
+     - —
+     - 0.076
+     - 0.076
+   * - ``u_regs.u_settings_gate``
+     - settings registers
+     - 127
+     - hclk
+     - a settings write, reset
+     - on writes
+     - —
+     - 0.275
+     - 0.275
+   * - ``u_regs.u_count_gate``
+     - frame count
+     - 16
+     - hclk
+     - ``st_update``, reset
+     - once a frame
+     - —
+     - 0.033
+     - 0.033
+   * - ``u_window.u_window_gate``
+     - ``win_q``
+     - 308
+     - pix_clk
+     - ``col_valid_q | shift_q``
+     - 100.0 %
+     - 5.1 %
+     - 0.402
+     - 0.047
+   * - ``u_recombine.u_output_gate``
+     - output register
+     - 72
+     - pix_clk
+     - ``out_enable | out_valid``, reset
+     - 96.2 %
+     - 3.1 %
+     - 0.088
+     - 0.004
+
+The write data register loads with the request registers, so its gate
+takes the request's write (``req_en & req_we``). The macro reads its data
+pins on writes alone. The address register changes on every access,
+since reads and writes alternate with different addresses (the clear delay
+reads word a and writes word a-5 in the next cycle), so it stays on the
+free-running clock. The capture register is clocked in the cycle in which
+a read completes (``read_done_q``, the read request one cycle late). The
+macro holds its output through writes and idle cycles, so the register
+holds what it would have captured. The gate keeps a multiplexer out of the
+slow read path, where an enable on the register could not.
+
+The window loads its first column a cycle before it shifts and mirrors the
+last column a cycle after column valid falls, so its gate takes column
+valid or shift. The output register loads zeros in the cycle after its
+enable falls, so its gate takes the enable or ``out_valid``, the enable one
+cycle late. The settings transfer is clocked on its copy
+(``commit_clear``), the pixel shadows on their load, the status transfer on
+its send, and the frame counts and the register file's settings on their
+update or write. The gates of registers with an asynchronous reset are
+also open while that reset is asserted, because a two-state simulator
+takes a reset held from time zero only at a clock edge. In shift mode
+``test_mode`` opens every gate, and every gated register is in a scan
+chain.
+
+The address registers (10 bits each), the request registers and the
+pipeline's stages outside the window and the output register stay on the
+free-running clock. A line buffer's write data changes once in eight
+cycles and two of the three clear delay lines are idle in any one line, so
+the SRAM banks save within active lines. The window and the output
+register save only in the blanking.
+
+Budget
+------
+
+The 7.1 mW needed at the workload is budgeted from savings within active
+lines. There the new gates save 5.61 mW (write data 2.92, capture 1.59,
+settings 1.09 mW), and the SRAM macros 2.47 mW more, because their data
+pins no longer follow the write data bus on reads: 8.1 mW in all. The
+window and the output register save 0.49 mW, almost all of it in the
+blanking, which the product keeps little of. The whole saving is 11.18 mW
+at the workload (70.70 to 59.51 mW) and an estimated 11.13 mW at the
+product's timing (79.33 to 68.21 mW).
+
+Proof
+-----
+
+Gating must give bit-identical outputs. The equivalence tool proves the
+gated units against release 1.4's wherever a gate stands for an enable
+(the settings transfer and the register file, ``make uhd-gating-equivalence``). The SRAM wrappers and the window do not prove that way, because
+their gated registers hold other values in idle cycles at the units'
+ports. The whole engine is therefore run in lockstep with release 1.4's
+RTL (``make uhd-lockstep``): both engines under the derivative's bench, on
+every bench test, every output compared on every edge of both clocks and
+on every change. A copy with the window's gate on column valid alone fails
+it in 10 of 11 tests (``make uhd-lockstep-test``).
+
+An enable stuck open changes no output. The gates' own probes
+(``uhd/rccb_gate_probes.sv``, a second extra bench) hold each gate's clock
+against a reference that does not read its enable: the macro's own
+accesses for the SRAM gates, ``out_valid`` for the output register, the
+register port's writes for the settings registers, and the expected frames
+and the ports for the others, both ways, outside reset and test mode.
+
+Layout
+------
+
+The layout is release 1.4's outline, pins, grid and channels. After global
+placement each gate is moved to the centre of its registers, at most
+31.5 um from it after legalization, and the tree is built below it with
+leaves of at most six loads. Every gate's enable meets its setup at the
+slow corner by at least 3.75 ns. Each SRAM's clock is taken above the
+gate of its capture registers: the lead step passes that gate and joins
+only a net above it, and the lead is measured to the gated capture
+registers' clock.
+
+.. list-table:: Clock tree, release 1.5 (run ``uhd_gated_3``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - registers behind the 28 new gates; behind the smoother's
+     - 2,001; 1,495
+   * - pix_clk insertion, mean, slow / typical / fast
+     - 2.219 / 1.394 / 0.942 ns (release 1.4: 2.271 / 1.428 / 0.969)
+   * - hclk insertion, mean, slow / typical / fast
+     - 0.863 / 0.549 / 0.371 ns (release 1.4: 0.533 / 0.349 / 0.247)
+   * - pix_clk skew, slow / typical / fast
+     - 0.255 / 0.141 / 0.081 ns (release 1.4: 0.198 / 0.141 / 0.119)
+   * - hclk skew, slow / typical / fast
+     - 0.015 / 0.022 / 0.029 ns
+   * - SRAM lead over the gated capture registers, least of ten, mean / earliest register
+     - 0.511 / 0.508 ns (CD1; release 1.4: 0.482 / 0.424)
+   * - loads on a leaf, largest; free leaf places, pix_clk and hclk
+     - 6; 3,400 and 131
+   * - gate to the centre of its registers, largest
+     - 31.5 um
+   * - enable setup slack of a gate, least, slow
+     - +3.753 ns (``u_xfer.u_shadow_gate``)
+
+The hclk tree's insertion rose by 0.33 ns at the slow corner, because the
+register file's settings registers and the transfer registers now sit
+below their gates; the chip balances to the new timing models.
