@@ -134,7 +134,7 @@ UHD derivative
 
 ``make uhd-src`` copies ``rtl/``, ``tb/``, ``tests/unit/`` and
 ``tests/cases/`` into ``build/uhd/src`` and applies ``uhd/rtl.patch`` and
-then ``uhd/tb.patch`` without fuzz; the model check generator then writes
+then ``uhd/gating.patch`` and ``uhd/tb.patch`` without fuzz; the model check generator then writes
 the copy's check file. ``make uhd-TARGET`` runs any target of the
 flow for the UHD derivative ``rccb_uhd`` in ``build/uhd/`` on that copy,
 with the 1024x64 SRAM, its own layout configuration
@@ -146,7 +146,29 @@ example ``make uhd-synth``, ``make uhd-place`` or ``make uhd-final``.
 it. ``make uhd-floorplan-check`` holds the placed layout to the UHD target
 set and the base's pin order; ``make uhd-clock-tree-report`` and ``make
 uhd-equivalence-final`` are as for the grade. The placement report
-(``place_timing.rpt``) gives each SRAM's read slack at zero skew.
+(``place_timing.rpt``) gives each SRAM's read slack at zero skew. After
+global placement ``flow/place_uhd.tcl`` moves each clock gate to the centre
+of its registers, and after the tree's repair ``flow/cts_repair_uhd.tcl``
+buffers any input port left driving logic. The clock tree report gives
+each gate's registers, leaf loads, distance and enable slack, and whether
+an SRAM's clock lies below its capture registers' gate.
+
+``make uhd-lockstep`` runs release 1.4's RTL and the gated RTL side by side
+under the derivative's bench, on every test of ``uhd/design.json``, in
+``build/uhd/lockstep``: ``uhd/rccb_lockstep.sv`` is bound into the gated
+engine, drives the reference (renamed by ``scripts/lockstep.py``) from the
+same inputs and compares every output at each edge of both clocks and on
+every change. ``make uhd-lockstep-test`` runs it on a copy whose window is
+clocked on column valid alone and passes only if a test stops on a
+mismatch. ``make uhd-gate-duty`` runs the workload with
+``uhd/rccb_gate_duty.sv`` bound in and writes each gate's enable cycles in
+active lines and in the blanking; ``make uhd-power-split`` splits the
+sign-off's per-instance power by group, unit and bank with an estimate at
+the product's line timing (``POWER_LAYOUT`` names another run's folder,
+``POWER_BEFORE`` a figures file to compare with), and ``make
+power-split-test`` shows the script failing on four bad inputs. The gates'
+probes (``uhd/rccb_gate_probes.sv``) run as the second extra bench of
+``signoff/rccb_uhd.toml``.
 
 ``make uhd-gating-equivalence`` checks the gated RTL against release 1.4's
 RTL (``rtl/`` with ``uhd/rtl.patch`` alone) in
@@ -168,8 +190,9 @@ that copy ends not equivalent. ``tools/README.rst`` gives the jobs and
 their results.
 
 In ``make signoff`` its layout is built beside the others' and its sign-off
-run goes in the second wave (``uhd.log``, ``layout_targets_uhd.txt``).
-``make release-uhd`` runs the release bars on it.
+run goes in the second wave (``uhd.log``, ``layout_targets_uhd.txt``),
+followed by its power split (``build/uhd/power_split/uhd.rst``). ``make
+release-uhd`` runs the release bars on it.
 
 
 The ECO

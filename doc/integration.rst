@@ -637,19 +637,31 @@ derivative's insertion delay:
      - ``rccb_uhd``
    * - pix_clk
      - 2.756 / 1.762 / 1.222 ns
-     - 2.271 / 1.428 / 0.969 ns
+     - 2.219 / 1.394 / 0.942 ns
    * - hclk
      - 0.627 / 0.429 / 0.321 ns
-     - 0.533 / 0.349 / 0.247 ns
+     - 0.863 / 0.549 / 0.371 ns
 
 These are the mean clock arrivals at the block's registers, slow / typical
-/ fast, from the derivative's first sign-off run (``uhd_first``) and run
-``full_9`` of the base.
+/ fast, of release 1.5 (run ``uhd_gated_3``) and run ``full_9`` of the
+base. Release 1.4's were 2.271 / 1.428 / 0.969 ns and 0.533 / 0.349 /
+0.247 ns. The hclk insertion rose because the register file's settings
+and the transfer registers now sit behind clock gates, so a chip that
+balanced to release 1.4 takes the new timing models of ``make views``.
 
-Every SRAM is clocked ahead of its capture registers by 0.48 to 0.58 ns at
-the slow corner (*RCCB color reconstruction engine specification*, section
-UHD derivative), and every clock leaf keeps at least two of its eight
-places free (1,816 on the pix_clk leaves and 99 on the hclk leaves).
+From release 1.5 the derivative is clock-gated bank by bank (*RCCB color
+reconstruction engine specification*, section UHD power recovery): 28
+gates of the kit's latch-based cell, each with ``test_mode`` on its test
+input, so shift mode opens every one. Its power on the bench's workload is
+59.5 mW (est.; release 1.4: 70.7 mW), and at the product's line timing an
+estimated 68.2 mW (release 1.4: 79.3 mW), which is the figure for the
+chip's power budget. Function, ports, pins, supply straps and outline are
+release 1.4's.
+
+Every SRAM is clocked ahead of its gated capture registers by 0.51 to 0.69
+ns at the slow corner, from a net above their gate, and every clock leaf
+keeps at least two of its eight places free (3,400 on the pix_clk leaves
+and 131 on the hclk leaves).
 
 Spare cells and later metal changes
 ===================================
