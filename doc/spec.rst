@@ -1513,6 +1513,31 @@ takes a reset held from time zero only at a clock edge. In shift mode
 ``test_mode`` opens every gate, and every gated register is in a scan
 chain.
 
+.. list-table:: Gates and gated registers by unit
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Gated registers
+   * - SRAM wrappers (ten)
+     - 20
+     - 1,190
+   * - settings transfer ``u_xfer``
+     - 4
+     - 288
+   * - register file ``u_regs``
+     - 2
+     - 143
+   * - window ``u_window``
+     - 1
+     - 308
+   * - recombination ``u_recombine``
+     - 1
+     - 72
+   * - chroma smoother ``u_smoother`` (since the base)
+     - 1
+     - 1,495
+
 The address registers (10 bits each), the request registers and the
 pipeline's stages outside the window and the output register stay on the
 free-running clock. A line buffer's write data changes once in eight
