@@ -1613,6 +1613,43 @@ registers' clock.
    * - enable setup slack of a gate, least, slow
      - +3.753 ns (``u_xfer.u_shadow_gate``)
 
+.. list-table:: SRAM clock lead over the gated capture registers at the slow corner (ns), release 1.5
+   :header-rows: 1
+
+   * - SRAM
+     - Mean
+     - Earliest register
+   * - LB0
+     - 0.518
+     - 0.513
+   * - LB1
+     - 0.651
+     - 0.644
+   * - LB2
+     - 0.553
+     - 0.547
+   * - LB3
+     - 0.521
+     - 0.514
+   * - CD0
+     - 0.520
+     - 0.508
+   * - CD1
+     - 0.511
+     - 0.508
+   * - CD2
+     - 0.547
+     - 0.542
+   * - CR0
+     - 0.537
+     - 0.529
+   * - CR1
+     - 0.686
+     - 0.674
+   * - CR2
+     - 0.511
+     - 0.509
+
 The hclk tree's insertion rose by 0.33 ns at the slow corner, because the
 register file's settings registers and the transfer registers now sit
 below their gates; the chip balances to the new timing models.

@@ -63,3 +63,6 @@ full_11_fast,df9dee8,sign-off of rccb_fast (clean checkout of all five),0.169,0.
 full_11_compact,df9dee8,sign-off of rccb_compact (clean checkout of all five),0.501,0.000,0.109,13,0,2212797
 full_11_uhd,df9dee8,sign-off of rccb_uhd (clean checkout of all five),0.530,0.000,0.101,21,0,3350657
 release_uhd_1,df9dee8,release sign-off of rccb_uhd (clean checkout),0.530,0.000,0.101,21,0,3350657
+uhd_gated_1,e7840c4,first gated layout of rccb_uhd (power and timing checks only),0.386,0.000,0.117,,,
+uhd_gated_2,31cab41,sign-off of the gated rccb_uhd with gates at their registers (port buffer and record failed),0.770,0.000,0.117,12,0,
+uhd_gated_3,b7767c1,sign-off of the gated rccb_uhd with --record (gates' probes as a second extra bench),0.653,0.000,0.122,20,0,3350646
