@@ -66,3 +66,9 @@ release_uhd_1,df9dee8,release sign-off of rccb_uhd (clean checkout),0.530,0.000,
 uhd_gated_1,e7840c4,first gated layout of rccb_uhd (power and timing checks only),0.386,0.000,0.117,,,
 uhd_gated_2,31cab41,sign-off of the gated rccb_uhd with gates at their registers (port buffer and record failed),0.770,0.000,0.117,12,0,
 uhd_gated_3,b7767c1,sign-off of the gated rccb_uhd with --record (gates' probes as a second extra bench),0.653,0.000,0.122,20,0,3350646
+full_12,094e3bf,sign-off of rccb with spare cells (clean checkout of all five),0.625,0.000,0.087,,0,2254670
+full_12_eco,094e3bf,sign-off of rccb_eco as a metal-only ECO (clean checkout of all five),0.530,0.000,0.087,,0,2254670
+full_12_fast,094e3bf,sign-off of rccb_fast (clean checkout of all five),0.169,0.000,0.075,,0,2203910
+full_12_compact,094e3bf,sign-off of rccb_compact (clean checkout of all five),0.501,0.000,0.109,13,0,2212797
+full_12_uhd,094e3bf,sign-off of the clock-gated rccb_uhd (clean checkout of all five),0.653,0.000,0.122,20,0,3350646
+release_uhd_2,094e3bf,release sign-off of the clock-gated rccb_uhd (clean checkout),0.653,0.000,0.122,20,0,3350646
