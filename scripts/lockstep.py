@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Helpers of the UHD derivative's lockstep run (uhd/lockstep.mk), in which
+"""Steps of the UHD derivative's lockstep run (uhd/lockstep.mk), in which
 release 1.4's RTL and the gated RTL are simulated side by side under the
 derivative's bench.
 
