@@ -159,7 +159,8 @@ sizing's refusal test, and the project's checks on bad inputs (the lockstep
 and the equivalence jobs each on a wrong enable, the power split on four
 bad inputs among them). `.ci/run` installs what these use and calls `make
 test`; a run from an empty `build/` in a fresh clone with an empty `HOME`
-took {T['CI']} minutes on commit `{T['CICOMMIT']}` beside a clean-checkout `make signoff`. CI
+took 19.9 minutes on commit `2ec9b5e` beside a clean-checkout `make
+signoff`, and 16.4 minutes alone on commit `9d89103`. CI
 leaves to `make signoff` each form's layout after global placement, the
 equivalence, scan shift and four-state reset runs on the final netlists,
 and every sign-off check on the layouts (timing, electrical, power, IR
