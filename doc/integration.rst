@@ -396,27 +396,11 @@ domain, and each domain's synchronized reset is synchronized again into the
 other domain. ``pix_rst_n`` may therefore come from any source. The flops
 that capture the AHB-Lite address phase take ``hresetn`` without a
 synchronizer, so the chip releases ``hresetn`` in step with ``hclk``, as
-AHB-Lite asks. A reset of one domain alone has this effect
-(*RCCB color reconstruction engine specification*, Resets).
+AHB-Lite asks. What a reset of one domain alone clears and keeps, the count
+of completed frames included, is the table in *RCCB color reconstruction
+engine specification*, Resets.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Effect
-   * - pix_rst_n alone
-     - The pipeline, line timer and pixel handshake are cleared and out_valid
-       drops. The registers keep their values. The input is ignored until the
-       next in_sof, whose settings request loads the shadow again.
-   * - hresetn alone
-     - The registers return to their defaults and COMMIT is set. The pixel
-       side keeps its shadow and runs on it, and loads again at the first
-       start of frame after the fabric side leaves reset.
-   * - both
-     - Everything returns to its reset state, and the shadow holds the
-       register defaults.
-
-After a fabric reset alone, STATUS reads zero until the next frame ends or
+After a fabric reset alone, STATUS reads zero until the next frame completes or
 the next error. An AHB-Lite transfer in the first cycle after hresetn rises
 completes with wait states on ahb_hreadyout rather than being lost.
 

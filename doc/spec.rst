@@ -363,7 +363,10 @@ with ``in_sol`` and the last with ``in_eol``. The first line of a frame also
 carries ``in_sof`` on its first pair. The line period (start of line to start
 of line) is measured between the first two lines and must stay constant within
 the frame. A frame ends when no start of line arrives one line period after the
-last one. The timer then makes five flush lines at the same period.
+last one. This holds whatever the frame's height: a frame that ends with fewer
+than 8 lines or with an odd number of lines is forbidden input, its rows leave
+at the usual times with values that are not specified, and it counts as
+completed. The timer then makes five flush lines at the same period.
 
 .. list-table::
    :header-rows: 1
@@ -376,6 +379,9 @@ last one. The timer then makes five flush lines at the same period.
      - 6 line periods
    * - frame height
      - 8 lines
+   * - start of frame after a marker error
+     - one line period after the start of the abandoned line, and ``C`` cycles
+       after the offending input cycle
 
 Marker errors
 -------------
@@ -385,11 +391,15 @@ error: ``in_sol`` or ``in_eol`` or ``in_valid`` out of place within a frame, a
 line whose length is not ``W/2`` pairs, a start of line that is not exactly one
 line period after the previous one (other than the end of the frame), a line
 period below ``W/2 + 32`` and ``in_sof`` within an active frame. A start of
-frame while flush lines are running sets its own flag instead. On either error
-the engine abandons the frame: the line timer goes idle, ``out_valid`` is low
-from ``C`` cycles after the offending input cycle until row 0 of the next
+frame while flush lines are running sets its own flag instead. On a marker
+error the engine abandons the frame: the line timer goes idle, ``out_valid`` is
+low from ``C`` cycles after the offending input cycle until row 0 of the next
 frame, and the input is ignored until the next ``in_sof``. Input before the
-first ``in_sof`` after reset is ignored without an error.
+first ``in_sof`` after reset is ignored without an error. Outside a frame,
+flush lines included, input without ``in_sof`` is ignored without an error;
+``in_sof`` during flush lines sets STATUS[1] with or without ``in_sol``, and at
+other times ``in_sof`` with ``in_sol`` starts a frame and ``in_sof`` without
+``in_sol`` is ignored.
 
 Settings transfer
 =================
@@ -405,24 +415,29 @@ side loads its shadow from the transfer register when the synchronized
 acknowledge arrives within 24 pixel cycles of the start of frame. A later
 acknowledge completes the handshake without a load, and the frame runs on the
 shadow it already had. The next start of frame requests again. The knee slope
-``S`` is computed from the shadow within 40 cycles of the load.
+``S`` is computed from the shadow within 40 cycles of the load. hclk may stop at
+any time: a start of frame whose acknowledge misses the window then runs on the
+shadow it had, and status events cross once hclk runs again.
 
 Status crosses back the same way. The pixel side collects error events and the
-count of completed frames, copies them into its own transfer register (without
+count of completed frames (a frame counts as completed when its last flush line
+ends, six line periods after the start of its last line, so a pixel reset
+before then leaves it uncounted), copies them into its own transfer register (without
 reset) and raises a request. The fabric side ORs the events into STATUS and
 takes the frame count when it sees the request, then acknowledges. Events and
 a new count that arise while the fabric side is in reset stay pending on the
 pixel side and cross as soon as that reset ends, so a frame that ends during a
 fabric reset is still counted. A status transfer runs only when an event or
 a new count is pending, so after a fabric reset alone STATUS reads zero,
-frame count included, until the next frame ends or the next error.
+frame count included, until the next frame completes or the next error.
 
 Resets
 ======
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. Each domain's synchronized reset is also
-synchronized into the other domain.
+synchronizer in its own domain; the pixel input is read from the third rising
+edge of pix_clk after pix_rst_n rises, and input before it is ignored. Each
+domain's synchronized reset is also synchronized into the other domain.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +445,7 @@ synchronized into the other domain.
    * - Event
      - Outcome
    * - pix_rst_n alone
-     - The pipeline, line timer and pixel handshake state are cleared and ``out_valid`` drops. Registers keep their values. The input is ignored until the next ``in_sof``, whose request reloads the shadow. The fabric side, seeing the pixel domain in reset, holds its handshake state and copies nothing.
+     - The pipeline, line timer, pixel handshake state and the count of completed frames are cleared and ``out_valid`` drops; STATUS takes the new count at the next status transfer. Registers keep their values. The input is ignored until the next ``in_sof``, whose request reloads the shadow. The fabric side, seeing the pixel domain in reset, holds its handshake state and copies nothing.
    * - hresetn alone
      - Registers return to their defaults and COMMIT is set. The pixel domain keeps its shadow and runs on it. While the fabric side is in reset the pixel side holds its request and loads nothing. It next loads at a start of frame whose acknowledge arrives within the window.
    * - both
