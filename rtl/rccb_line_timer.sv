@@ -92,16 +92,17 @@ module rccb_line_timer
   logic next_line;
   logic gap_error;
   logic frame_end;
+  logic start_error;
   logic marker_error;
 
   assign checking = run_q & ~abandon_q & ~flush_q;
   assign body_error = checking & body_q & (~in_valid | in_sof | in_sol | (in_eol ^ eol_slot));
   assign gap = checking & ~body_q;
-  assign line_ok = in_valid & in_sol & ~in_sof & (measured_q ? slot : count_q >= min_period_count);
+  assign line_ok = in_valid & in_sol & ~in_sof & ~in_eol & (measured_q ? slot : count_q >= min_period_count);
   assign next_line = gap & line_ok;
   assign gap_error = gap & (in_valid ? ~line_ok : ~measured_q & count_full);
   assign frame_end = gap & slot & ~in_valid;
-  assign marker_error = body_error | gap_error;
+  assign marker_error = body_error | gap_error | start_error;
 
   // flush lines and frame starts
   logic flushing;
@@ -117,6 +118,8 @@ module rccb_line_timer
   assign frame_done = flushing & slot & last_flush;
   assign flush_next = flushing & slot & ~last_flush;
   assign start_frame = in_valid & in_sof & in_sol & (~run_q | abandon_q | frame_done);
+  // a frame whose first pair also ends the line starts and is abandoned at once
+  assign start_error = start_frame & in_eol;
   assign sof_in_flush = flushing & in_valid & in_sof & ~start_frame;
   assign input_start = start_frame | next_line;
   assign line_start = input_start | frame_end | flush_next;
@@ -170,8 +173,8 @@ module rccb_line_timer
       run_q <= start_frame | (run_q & ~frame_done & ~abandon_last);
       flush_q <= ~start_frame & ~frame_done & (flush_q | frame_end);
       measured_q <= ~start_frame & (measured_q | next_line);
-      body_q <= input_start | (body_q & ~eol_slot & ~marker_error);
-      abandon_q <= ~start_frame & (marker_error | (abandon_q & ~abandon_last));
+      body_q <= (input_start | (body_q & ~eol_slot)) & ~marker_error;
+      abandon_q <= marker_error | (~start_frame & abandon_q & ~abandon_last);
       line_start_q <= line_start;
       sof_accept_q <= start_frame;
       px_valid_q <= input_start | (body_q & in_valid);

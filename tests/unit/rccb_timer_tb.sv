@@ -19,7 +19,8 @@ module rccb_timer_tb;
   localparam int LATE_SOL = 11;
   localparam int SOF_IN_FLUSH = 12;
   localparam int PIXEL_RESET = 13;
-  localparam int KINDS = 14;
+  localparam int EOL_ON_SOL = 14;
+  localparam int KINDS = 15;
 
   logic clk = 1'b0;
 
@@ -191,6 +192,10 @@ module rccb_timer_tb;
         p_sof[s + eline * period] = 1'b1;
         offending = s + eline * period;
       end
+      EOL_ON_SOL: begin
+        p_eol[s + eline * period] = 1'b1;
+        offending = s + eline * period;
+      end
       SHORT_PERIOD: begin
         offending = s + pairs + 31 - epos;
       end
@@ -216,6 +221,10 @@ module rccb_timer_tb;
       active_end = s + 1 + (frame_height + FLUSH) * line_period - 1;
     end else begin
       start_limit = (kind == PIXEL_RESET) ? offending - 1 : offending;
+      // in_eol on the frame's first pair: the frame starts and is abandoned at once
+      if (kind == EOL_ON_SOL && eline == 0) begin
+        start_limit = offending + 1;
+      end
       for (int t = 0; t < frame_height + FLUSH; t++) begin
         if (s + 1 + t * line_period <= start_limit && (t == 0 || kind != NO_SECOND_LINE)) begin
           last_started = t;
@@ -416,6 +425,9 @@ module rccb_timer_tb;
     s = plan_frame(s, 64, 100, 8, EARLY_SOL, 5, 1) + 5;
     s = plan_frame(s, 64, 100, 8, SOF_AT_SLOT, 1, 0) + 5;
     s = plan_frame(s, 64, 100, 8, SOF_AT_SLOT, 7, 0) + 5;
+    s = plan_frame(s, 64, 100, 8, EOL_ON_SOL, 3, 0) + 5;
+    s = plan_frame(s, 64, 100, 8, EOL_ON_SOL, 0, 0) + 5;
+    s = plan_frame(s, 64, 100, 8, EOL_ON_SOL, 1, 0) + 5;
     s = plan_frame(s, 64, 100, 8, SHORT_PERIOD, 0, 0) + 5;
     s = plan_frame(s, 64, 100, 8, SHORT_PERIOD, 0, 31) + 5;
     s = plan_frame(s, 64, 100, 8, NO_SECOND_LINE, 0, 0) + 5;
@@ -444,6 +456,7 @@ module rccb_timer_tb;
         STRAY_VALID: s = plan_frame(s, width, period, height, kind, $urandom_range(0, height - 1), $urandom_range(0, period - pairs - 2));
         EARLY_SOL: s = plan_frame(s, width, period, height, kind, $urandom_range(2, height - 1), $urandom_range(1, period - pairs));
         SOF_AT_SLOT: s = plan_frame(s, width, period, height, kind, $urandom_range(1, height - 1), 0);
+        EOL_ON_SOL: s = plan_frame(s, width, period, height, kind, $urandom_range(0, height - 1), 0);
         SHORT_PERIOD: s = plan_frame(s, width, period, height, kind, 0, $urandom_range(0, 31));
         LATE_SOL: s = plan_frame(s, width, period, height, kind, $urandom_range(2, height - 1), $urandom_range(1, 40));
         SOF_IN_FLUSH: s = plan_frame(s, width, period, height, kind, $urandom_range(0, 4), $urandom_range(0, period - 1));
