@@ -60,7 +60,9 @@ foreach inst [$block getInsts] {
       error "no capacitance for SRAM read net $net_name"
     }
     if {$total > 0.050} {
-      lassign [[$iterm getBBox] xMin yMin] pin_x pin_y
+      set pin_box [$iterm getBBox]
+      set pin_x [$pin_box xMin]
+      set pin_y [$pin_box yMin]
       set dbu [$block getDbUnitsPerMicron]
       # the pins face a channel; the buffer stands 4 um into it
       set side [expr {[[$inst getBBox] yMin] == $pin_y ? -4.0 : 4.0}]
