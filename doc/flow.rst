@@ -84,8 +84,10 @@ Speed grade
 ``make fast-TARGET`` runs any target of the flow for the speed grade
 ``rccb_fast`` in ``build/fast/`` with its own layout configuration
 (``flow/config_fast.mk``), constraints (``constraints/rccb_fast_*.sdc``),
-clock tree script (``flow/cts_repair_fast.tcl``) and sign-off configuration
-(``signoff/rccb_fast.toml``): for example ``make fast-place``,
+clock tree script followed by the driver sizing
+(``flow/cts_repair_fast.tcl``, ``flow/cts_repair_sized.tcl``,
+``flow/size_drivers.tcl``), the driver sizing again in the routed timing ECO,
+and sign-off configuration (``signoff/rccb_fast.toml``): for example ``make fast-place``,
 ``make fast-final``, ``make fast-early`` or ``make fast-floorplan-check``.
 The grade's floorplan check reports its starting utilization without a
 bound and compares every pin with the base's placed layout.
@@ -114,7 +116,7 @@ outline, channel heights, south pin pitch), macro placement with the
 middle channels' density limit (``flow/macro_place_compact.tcl``), the
 limit's removal after global placement (``flow/place_compact.tcl``), the
 speed grade's clock tree script followed by the driver sizing
-(``flow/cts_repair_compact.tcl``, ``flow/size_drivers.tcl``), the driver
+(``flow/cts_repair_sized.tcl``, ``flow/size_drivers.tcl``), the driver
 sizing again in the routed timing ECO, and its sign-off configuration
 (``signoff/rccb_compact.toml``). ``make compact-floorplan-check`` holds the
 placed layout to the compact's target set and the base's pin order;

@@ -29,5 +29,5 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_compact.tcl
 # signal drivers sized up
 export CTS_CLUSTER_SIZE = 6
 export CTS_BUF_DISTANCE = 300
-export POST_CTS_TCL = $(FLOW_DIR)/cts_repair_compact.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair_sized.tcl
 export SETUP_SLACK_MARGIN = 0.2

@@ -16,7 +16,8 @@ export REPAIR_SDC_FILE = $(PROJECT_DIR)/constraints/rccb_fast_flow.sdc
 # branches that two registers do not share
 export CTS_CLUSTER_SIZE = 6
 export CTS_BUF_DISTANCE = 300
-export POST_CTS_TCL = $(FLOW_DIR)/cts_repair_fast.tcl
+# the tree script, then weak drivers sized on met paths, as in the base
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair_sized.tcl
 # setup is repaired to this margin, for the sign-off corner's 1.12 times
 # the wire capacitance that the flow's estimate leaves out
 export SETUP_SLACK_MARGIN = 0.2

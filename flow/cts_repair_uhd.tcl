@@ -1,4 +1,4 @@
-source $::env(FLOW_DIR)/cts_repair_compact.tcl
+source $::env(FLOW_DIR)/cts_repair_sized.tcl
 
 # The repair against the built tree may split a reset port's loads and
 # leave some of them on the port itself (hresetn in the first gated

@@ -11,7 +11,7 @@ COMPACT_VARIABLES = BUILD_DIR=$(COMPACT_BUILD_DIR) \
   FLOORPLAN_CHECK_FLAGS="--target compact --pin-order-from $(PROJECT_DIR)/build/flow/placed.def" \
   GRADE_FLOORPLAN_SCRIPTS="$(addprefix $(PROJECT_DIR)/flow/,config_compact.mk macro_place_compact.tcl)" \
   GRADE_PLACE_SCRIPTS="$(PROJECT_DIR)/flow/place_compact.tcl" \
-  GRADE_CTS_SCRIPTS="$(addprefix $(PROJECT_DIR)/flow/,cts_repair_fast.tcl cts_repair_compact.tcl size_drivers.tcl)" \
+  GRADE_CTS_SCRIPTS="$(addprefix $(PROJECT_DIR)/flow/,cts_repair_fast.tcl cts_repair_sized.tcl size_drivers.tcl)" \
   GRADE_ECO_SCRIPTS="$(PROJECT_DIR)/flow/size_drivers.tcl" \
   ECO_DRIVER_SIZING=1 \
   ECO_HOLD_MARGIN=0.1

@@ -10,9 +10,10 @@ FAST_VARIABLES = BUILD_DIR=$(FAST_BUILD_DIR) \
   FLOW_SDC=$(PROJECT_DIR)/constraints/rccb_fast_flow.sdc \
   SIGNOFF_CONFIG=$(FAST_SIGNOFF_CONFIG) \
   GRADE_FLOORPLAN_SCRIPTS="$(PROJECT_DIR)/flow/config_fast.mk" \
-  GRADE_CTS_SCRIPTS="$(PROJECT_DIR)/flow/cts_repair_fast.tcl" \
+  GRADE_CTS_SCRIPTS="$(addprefix $(PROJECT_DIR)/flow/,cts_repair_fast.tcl cts_repair_sized.tcl size_drivers.tcl)" \
+  GRADE_ECO_SCRIPTS="$(PROJECT_DIR)/flow/size_drivers.tcl" \
   FLOORPLAN_CHECK_FLAGS="--report-utilization --pins-from $(PROJECT_DIR)/build/flow/placed.def" \
-  ECO_DRIVER_SIZING=0
+  ECO_DRIVER_SIZING=1
 
 fast-%:
 	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile $(FAST_VARIABLES) $*

@@ -66,7 +66,7 @@ UHD_VARIABLES = BUILD_DIR=$(UHD_BUILD_DIR) \
   FLOORPLAN_CHECK_FLAGS="--target uhd --pin-order-from $(PROJECT_DIR)/build/flow/placed.def" \
   GRADE_FLOORPLAN_SCRIPTS="$(UHD_FLOW_CONFIG) $(PROJECT_DIR)/flow/macro_place_compact.tcl" \
   GRADE_PLACE_SCRIPTS="$(addprefix $(PROJECT_DIR)/flow/,place_compact.tcl place_uhd.tcl)" \
-  GRADE_CTS_SCRIPTS="$(addprefix $(PROJECT_DIR)/flow/,cts_repair_fast.tcl cts_repair_compact.tcl cts_repair_uhd.tcl size_drivers.tcl)" \
+  GRADE_CTS_SCRIPTS="$(addprefix $(PROJECT_DIR)/flow/,cts_repair_fast.tcl cts_repair_sized.tcl cts_repair_uhd.tcl size_drivers.tcl)" \
   GRADE_ECO_SCRIPTS="$(PROJECT_DIR)/flow/size_drivers.tcl" \
   ECO_DRIVER_SIZING=1 \
   ECO_HOLD_MARGIN=0.1
