@@ -124,7 +124,7 @@ rows 58 to 62 from the gated RTL's unit benches, its first layouts and its equiv
    * - 18
      - At 7.407 ns the SRAM read has no room for skew: clock to read data 6.50 ns at the slow corner, 6.83 ns with the 5 % derate, the capture register's setup 0.32 ns (scan flip-flop) and 0.3 ns uncertainty give 7.407 - 0.3 - 6.83 - 0.32 = -0.04 ns with the SRAM and its capture registers clocked together, before any wire. The base's tree joins each SRAM two levels above the leaf of most of its capture registers; on run ``fast_1`` that left CD2 0.19 ns ahead of its least-served capture register, and the read missed by 0.007 ns at sign-off.
      - high
-     - Each SRAM joins the tree at the first net, walking up from that leaf through buffers and pairs of inverters, that arrives at least 0.45 ns before the mean clock of its capture registers, measured at the slow corner once the tree is built, and that has a free place. With the lead L the read keeps about 0.95 L - 0.04 ns less the derate on the branches that the SRAM and the register do not share.
+     - Each SRAM joins the tree at the first net, walking up from that leaf through buffers and pairs of inverters, that arrives at least 0.55 ns before the mean clock of its capture registers, measured at the slow corner by the placement estimate once the tree is built, and that has a free place, so that at least 0.45 ns remain in the routed layout. With the lead L the read keeps about 0.95 L - 0.04 ns less the derate on the branches that the SRAM and the register do not share.
      - ``rccb_fast`` sign-off (slack); the clock tree report (each SRAM's lead over its capture and launch registers)
    * - 19
      - The lead comes off the SRAM's input paths: address, data and enables are launched on the leaf clock and captured L earlier.

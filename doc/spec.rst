@@ -615,10 +615,13 @@ What differs:
 * The clock tree has repeaters every 300 um rather than 151, and leaves of
   at most six loads, so that two of the cells' eight places stay free on
   each leaf for a later change.
-* Each SRAM is clocked at a designed lead over its capture registers: it
-  joins the tree at the first net above the leaf of most of its capture
-  registers that arrives at least 0.45 ns before their mean clock at the
-  slow corner, through buffers or pairs of inverters.
+* Each SRAM is clocked at a designed lead over its capture registers of at
+  least 0.45 ns at the slow corner in the routed layout: it joins the tree
+  at the first net above the leaf of most of its capture registers that
+  arrives at least 0.55 ns before their mean clock by the placement
+  estimate of the new tree, through buffers or pairs of inverters. The
+  0.1 ns margin covers the estimate's error, up to 0.10 ns seen between
+  the tree step and the routed layout.
 * The clock insertion delay differs from the base's; the timing models of
   each grade carry its own.
 
@@ -772,9 +775,9 @@ Clock tree
 ----------
 
 The tree is of the speed grade's kind (section Speed grade): repeaters every
-300 um, leaves of at most six loads for both clocks, and each SRAM joined at
-the first tree net that arrives at least 0.45 ns before its capture
-registers' mean clock at the slow corner. After the tree and again in the
+300 um, leaves of at most six loads for both clocks, and each SRAM clocked
+at least 0.45 ns before its capture registers' mean clock at the slow
+corner (the speed grade's lead step). After the tree and again in the
 routed timing ECO, every signal buffer and inverter whose output slew at the
 slow corner exceeds 0.4 ns is sized up within its family, since the
 post-tree repair sizes such drivers down on paths that meet and the ECO
@@ -1155,9 +1158,9 @@ corner at realistic slew and load, 0.86 ns later than the 512x64, while its
 setup and hold at the inputs are the 512x64's. In the base's budget
 (section Clocking) that leaves about 0.1 ns for skew and wire at zero skew.
 So every capture register stands in the fenced strip along its SRAM's pin
-edge (section Floorplan), and each SRAM is clocked from the tree net that
-arrives at least 0.45 ns ahead of its capture registers' mean clock (the
-speed grade's lead, section Speed grade), which the address and data paths
+edge (section Floorplan), and each SRAM is clocked at least 0.45 ns ahead
+of its capture registers' mean clock (the speed grade's lead step, section
+Speed grade), which the address and data paths
 into the SRAM (over 5 ns to spare) give up. No change of the read path in
 the RTL was needed, so the latency constant stays 24.
 

@@ -5,9 +5,12 @@ set ::clock_tree_built 1
 set block [ord::get_db_block]
 
 # The read path needs the SRAM's clock ahead of its capture registers' by
-# at least this much at the slow corner (specification: clocking, budget
-# of the speed grade), and a leaf keeps two of its eight places free.
-set lead_target 0.45
+# at least 0.45 ns at the slow corner in the routed layout (specification:
+# clocking, budget of the speed grade). This step reads the new tree with
+# placement estimates, and the routed layout has read up to 0.10 ns less,
+# so an SRAM joins the tree 0.55 ns ahead. A leaf keeps two of its eight
+# places free.
+set lead_target 0.55
 set leaf_budget 6
 
 source $::env(REPAIR_SDC_FILE)
