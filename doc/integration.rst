@@ -169,10 +169,10 @@ scripts failing on bad inputs.
      - scan_out[0], scan_out[7], out_valid (pix_clk), scan_out[8] (hclk)
 
 The base revision's func models of run ``full_6`` (release 1.0) gave these
-times (late and early, in ns). Release 1.3's tree is another (leaves of six,
-spare flops as sinks, about 0.2 ns more pix_clk insertion at the slow
-corner), so its own models, from run ``full_9``, are the ones to use; the
-table shows the kind of figure they hold. In ``rccb_eco`` the pixel outputs are within 4 ps of them, and
+times (late and early, in ns). Each release's layout has its own tree
+(release 1.6: run ``full_17``), so the models that ``make views`` writes for
+the release are the ones to use; the table shows the kind of figure they
+hold. In ``rccb_eco`` the pixel outputs are within 4 ps of them, and
 ``ahb_hrdata[0]`` is 0.60 ns later at the slow corner (4.079 ns), because the
 read multiplexer has one more register.
 
@@ -211,7 +211,8 @@ read multiplexer has one more register.
      - 1.182, 0.566
 
 The speed grade's func models, written from the layout of sign-off run
-``fast_full``, gave these times (late and early, in ns):
+``fast_full``, gave these times (late and early, in ns); release 1.6's
+layout differs, and its own models are the ones to use:
 
 .. list-table::
    :header-rows: 1
@@ -364,30 +365,27 @@ timed against both, so the chip declares them asynchronous at the block.
      - pix_clk
      - 8.695 ns (115 MHz)
      - 40 ns (25 MHz)
-     - 2.756 / 1.762 / 1.222 ns
+     - 2.628 / 1.679 / 1.161 ns
    * - hclk
      - hclk
      - 20 ns (50 MHz)
      - 40 ns (25 MHz)
-     - 0.627 / 0.429 / 0.321 ns
+     - 0.684 / 0.445 / 0.316 ns
 
 The insertion delays are the mean clock arrivals at the block's registers in
-the sign-off run ``spare_base_2`` of the base revision of release 1.3, whose
-tree has leaves of at most six loads and the spare flops among its sinks;
-release 1.2's base had 2.550 / 1.591 / 1.065 ns for pix_clk and 0.635 /
-0.428 / 0.316 ns for hclk: against a chip tree balanced to release 1.2's
-models, release 1.3's pix_clk registers are clocked about 0.21 ns later at
-the slow corner, so the chip balances to the new models. In ``rccb_eco`` the mean arrivals are within 1 ps
-of the base's (2.757 / 1.763 / 1.223 ns and 0.628 / 0.430 / 0.321 ns, run
-``eco_metal_2``), since its 49 new registers are spare flops already on the
-tree. The chip's clock tree allows for them where the block's ports meet
-chip registers.
+the sign-off run ``full_17`` of the base of release 1.6; release 1.5's base
+had 2.756 / 1.762 / 1.222 ns for pix_clk and 0.627 / 0.429 / 0.321 ns for
+hclk, so a chip balances to the new models. In ``rccb_eco`` the mean
+arrivals are within 5 ps of the base's (2.629 / 1.680 / 1.161 ns and 0.688
+/ 0.447 / 0.317 ns), since its 49 new registers are spare flops already on
+the tree. The chip's clock tree allows for them where the block's ports
+meet chip registers.
 
 The speed grade's tree is shallower (section Speed grade): its mean
-insertion delays in sign-off run ``fast_full`` are 1.803 / 1.139 / 0.773 ns
-for pix_clk and 0.594 / 0.384 / 0.269 ns for hclk, so a chip tree balanced
-to the base would clock the grade's registers about 0.95 ns early at the
-slow corner. The chip balances to the grade that it instantiates, from that
+insertion delays in run ``full_17`` are 1.891 / 1.197 / 0.816 ns for
+pix_clk and 0.591 / 0.384 / 0.271 ns for hclk, so a chip tree balanced to
+the base would clock the grade's registers about 0.74 ns early at the slow
+corner. The chip balances to the grade that it instantiates, from that
 grade's own timing models.
 
 ``pix_rst_n`` and ``hresetn`` are active low. Each is asserted
@@ -552,20 +550,21 @@ base's:
      - ``rccb``
      - ``rccb_compact``
    * - pix_clk
-     - 2.550 / 1.591 / 1.065 ns
-     - 1.775 / 1.125 / 0.767 ns
+     - 2.628 / 1.679 / 1.161 ns
+     - 1.889 / 1.185 / 0.799 ns
    * - hclk
-     - 0.635 / 0.428 / 0.316 ns
-     - 0.574 / 0.372 / 0.259 ns
+     - 0.684 / 0.445 / 0.316 ns
+     - 0.594 / 0.387 / 0.273 ns
 
 These are the mean clock arrivals at the block's registers, slow / typical
-/ fast, from sign-off run ``full_8`` of ``rccb_compact`` and run ``full_6`` of
-the base; the port budgets of section Port budgets count from them.
+/ fast, from sign-off run ``full_17``; the port budgets of section Port
+budgets count from them.
 
-Every SRAM is clocked ahead of its capture registers by 0.47 to 0.57 ns at
+Every SRAM is clocked ahead of its capture registers by 0.58 to 0.71 ns at
 the slow corner (*RCCB color reconstruction engine specification*, section
-Compact derivative). Every clock leaf keeps at least two of its eight places
-free, 3,569 places on the pix_clk leaves and 101 on the hclk leaves in all.
+Compact derivative; run ``full_17``). Every clock leaf keeps at least two of
+its eight places free, 1,830 places on the pix_clk leaves and 101 on the
+hclk leaves in all.
 
 UHD derivative
 ==============
@@ -620,37 +619,38 @@ derivative's insertion delay:
      - ``rccb``
      - ``rccb_uhd``
    * - pix_clk
-     - 2.756 / 1.762 / 1.222 ns
-     - 2.219 / 1.394 / 0.942 ns
+     - 2.628 / 1.679 / 1.161 ns
+     - 2.476 / 1.594 / 1.106 ns
    * - hclk
-     - 0.627 / 0.429 / 0.321 ns
-     - 0.863 / 0.549 / 0.371 ns
+     - 0.684 / 0.445 / 0.316 ns
+     - 0.847 / 0.543 / 0.372 ns
 
 These are the mean clock arrivals at the block's registers, slow / typical
-/ fast, of release 1.5 (run ``uhd_gated_3``) and run ``full_9`` of the
-base. Release 1.4's were 2.271 / 1.428 / 0.969 ns and 0.533 / 0.349 /
-0.247 ns. The hclk insertion rose because the register file's settings
-and the transfer registers now sit behind clock gates, so a chip that
-balanced to release 1.4 takes the new timing models of ``make views``.
+/ fast, of release 1.6 (run ``full_17``). Release 1.5's were 2.219 / 1.394
+/ 0.942 ns and 0.863 / 0.549 / 0.371 ns, release 1.4's 2.271 / 1.428 /
+0.969 ns and 0.533 / 0.349 / 0.247 ns. The hclk insertion rose from
+release 1.4 because the register file's settings and the transfer
+registers sit behind clock gates; a chip takes the timing models of
+``make views`` of the release it uses.
 
 From release 1.5 the derivative is clock-gated bank by bank (*RCCB color
 reconstruction engine specification*, section UHD power recovery): 28
 gates of the kit's latch-based cell, each with ``test_mode`` on its test
 input, so shift mode opens every one. Its power on the bench's workload is
-59.5 mW (est.; release 1.4: 70.7 mW), and at the product's line timing an
-estimated 68.2 mW (release 1.4: 79.3 mW), which is the figure for the
-chip's power budget. Function, ports, pins, supply straps and outline are
+60.2 mW (est., run ``full_17``; release 1.4: 70.7 mW), and at the
+product's line timing an estimated 68.8 mW (release 1.4: 79.3 mW), which is
+the figure for the chip's power budget. Function, ports, pins, supply straps and outline are
 release 1.4's.
 
-Every SRAM is clocked ahead of its gated capture registers by 0.51 to 0.69
+Every SRAM is clocked ahead of its gated capture registers by 0.56 to 0.72
 ns at the slow corner, from a net above their gate, and every clock leaf
-keeps at least two of its eight places free (3,400 on the pix_clk leaves
-and 131 on the hclk leaves).
+keeps at least two of its eight places free (3,769 on the pix_clk leaves
+and 115 on the hclk leaves; run ``full_17``).
 
 Spare cells and later metal changes
 ===================================
 
-From release 1.3 the base's layout holds 1,573 spare cells in 113 groups
+The base's layout holds 1,561 spare cells in 114 groups
 (*RCCB color reconstruction engine specification*, Spare cells and the
 metal-only edge stop), and ``rccb_eco`` is a metal-only change of that
 layout: every cell, filler and tap of ``rccb`` keeps its master and place in
@@ -661,13 +661,12 @@ What stays fixed for the chip: the outline (2,511.84 x 1,591.38 um), the
 pins, their layers and their order along each edge, and the TopMetal1
 supply straps are those of release 1.2; the speed grade's frozen check
 against the base's final layout, which compares ports, pin shapes, pin
-order and outline, passes on the new base. In the views of run ``full_9``
-the pin table, the supply table and the abstract's pin shapes and layers
-are those of release 1.2; the abstract's antenna figures and obstructions
-follow the new routing. The clock insertion delays of the base changed
-with its new tree (leaves of at most six loads, spare flops as sinks), so a
-chip balances to the new timing models; the figures per corner are in
-section Clocks and resets.
+order and outline, passes on each new base. The pin and supply tables of
+the views come from release 1.2's pin and grid scripts, unchanged since;
+the abstract's antenna figures and obstructions follow each new routing.
+The clock insertion delays of the base change with each new layout, so a
+chip balances to the timing models of the release it takes; the figures
+per corner are in section Clocks and resets.
 
 A later metal change uses the same scripts with a new patch of the RTL:
 the patch is mapped onto the spare masters alone, each of its cells takes a
@@ -676,7 +675,7 @@ routed again (``make eco-spare-synth eco-changes eco-patch``, on the routed
 base of the release; the build guide's section The ECO). A spare flop is
 already a sink of its clock and a link of its scan chain, so a change that
 uses one leaves the tree and the chains as they are. Spares left after the
-edge stop, by master (run ``eco_metal_2``; 1,277 of 1,573):
+edge stop, by master (run ``full_17``; 1,275 of 1,561):
 
 .. list-table::
    :header-rows: 1
@@ -688,30 +687,30 @@ edge stop, by master (run ``eco_metal_2``; 1,277 of 1,573):
    * - sg13g2_mux2_1
      - 213
      - sg13g2_dlygate4sd3_1
-     - 113
+     - 114
    * - sg13g2_nand2_1
-     - 153
+     - 156
      - sg13g2_nor2_1
-     - 112
+     - 106
    * - sg13g2_sdfrbpq_1
      - 139: 28 gated, 14 ``hclk``, 97 ``pix_clk``
      - sg13g2_buf_4
-     - 102
+     - 106
    * - sg13g2_inv_1
-     - 132
+     - 130
      - sg13g2_o21ai_1
-     - 79
+     - 82
    * - sg13g2_a21oi_1
-     - 65
+     - 63
      - sg13g2_nand3_1
      - 58
    * - sg13g2_xor2_1
-     - 56
+     - 59
      - sg13g2_xnor2_1
-     - 55
+     - 49
 
 Every group keeps its tie cells and its antenna diode. The edge stop took
-four spares of the generic grid (two flops and two gates, in two of its 45
+two spares of the generic grid (a flop and a MUX2, in two of its 45
 groups), so a change anywhere in the central area still finds a generic
 group within about 120 um, with its two flops, a buffer and a delay cell in
 all but one.
@@ -814,8 +813,8 @@ chains exist only in the netlist, and the RTL drives ``scan_out`` low.
      - 319
 
 The chains hold 5,737 flops in both revisions, the base's 5,549 and its 188
-spare flops (traced on the final netlists of runs ``spare_1`` and
-``eco_metal_2`` by the scan trace script): the edge stop's 49 registers are
+spare flops (traced on the final netlists of run ``full_17`` by the scan
+trace script): the edge stop's 49 registers are
 spare flops that were stitched with the rest before the tree, so the
 metal-only change leaves every chain as it is. Release 1.2's chains held
 5,549 flops in ``rccb`` and 5,583 in ``rccb_eco``.

@@ -817,7 +817,7 @@ base keeps its master and its place, and only metal and via shapes change.
 That is the change a chip can still take once its base layers are made.
 The RTL and the netlist of the base are the frozen ones; the outline, pins,
 supply straps and clocks are the base's. ``rccb_fast`` and ``rccb_compact``
-take no spares and stay as released.
+take no spares.
 
 Edge compare
 ------------
@@ -854,33 +854,33 @@ shows it equal. The change then takes:
      - Master
      - Cells
    * - sg13g2_nand2_1
-     - 63
-     - sg13g2_nor2_1
-     - 22
-   * - sg13g2_inv_1
-     - 42
+     - 66
      - sg13g2_mux2_1
      - 21
-   * - sg13g2_o21ai_1
-     - 34
+   * - sg13g2_inv_1
+     - 40
      - sg13g2_a21oi_1
-     - 20
+     - 18
+   * - sg13g2_o21ai_1
+     - 37
+     - sg13g2_nor2_1
+     - 16
    * - sg13g2_nand3_1
      - 13
      - sg13g2_xor2_1, sg13g2_xnor2_1
-     - 11, 10
+     - 14, 4
    * - sg13g2_sdfrbpq_1 behind the smoother's clock gate
      - 28
      - sg13g2_sdfrbpq_1 on ``hclk``, on ``pix_clk``
      - 14, 7
 
-that is 236 gates and 49 registers. Each wants the place that its fan-in
+that is 229 gates and 49 registers. Each wants the place that its fan-in
 and fan-out on the routed base give it (the mean of the pins it joins,
 relaxed over the patch's own nets); ``eco/spare_need.txt`` lists them, from
-the released base of release 1.2, whose global placement the spare base
-shares. The trial ECO on the first spare base (run record ``spare_1``)
-added 11 BUF_4 from the spares for the cells' fanout limit and no delay
-cell.
+the routed base of run ``full_14``, the first layout of the mended line
+timer, whose global placement the spare base shares. The ECO on the spare
+base (run ``full_17``) adds 8 BUF_4 from the spares for the cells' fanout
+limit and no delay cell.
 
 Groups
 ------
@@ -920,7 +920,7 @@ no need lies further from its spares than the tile's diagonal and a ring.
 the need (``flow/spare_plan.txt``, generated); the layout step adds the
 generic grid.
 
-Counts of the base (run ``spare_1``; ``build/flow/reports/.../3_3_spares.txt``):
+Counts of the base (run ``full_17``; ``build/flow/reports/.../3_3_spares.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -932,35 +932,38 @@ Counts of the base (run ``spare_1``; ``build/flow/reports/.../3_3_spares.txt``):
      - 234
      - 42
    * - sg13g2_nand2_1
-     - 216
-     - 126
+     - 222
+     - 132
    * - sg13g2_sdfrbpq_1
      - 188: 56 gated, 28 ``hclk``, 104 ``pix_clk``
      - 56, 28, 14
    * - sg13g2_inv_1
-     - 174
-     - 84
+     - 170
+     - 80
    * - sg13g2_nor2_1
-     - 134
-     - 44
-   * - sg13g2_buf_4, sg13g2_dlygate4sd3_1, sg13g2_o21ai_1
-     - 113 each
-     - 22 (the trial's 11 buffers), 0, 68
+     - 122
+     - 32
+   * - sg13g2_o21ai_1
+     - 119
+     - 74
+   * - sg13g2_buf_4, sg13g2_dlygate4sd3_1
+     - 114 each
+     - 16 (the ECO's 8 buffers), 0
    * - sg13g2_a21oi_1
-     - 85
-     - 40
+     - 81
+     - 36
    * - sg13g2_nand3_1
      - 71
      - 26
    * - sg13g2_xor2_1, sg13g2_xnor2_1
-     - 67, 65
-     - 22, 20
+     - 73, 53
+     - 28, 8
    * - groups
-     - 113: 27 register (8 ``hclk``, 4 ``pix_clk``, 15 gated), 41 arithmetic, 45 generic
+     - 114: 29 register (9 ``hclk``, 4 ``pix_clk``, 16 gated), 40 arithmetic, 45 generic
      -
 
-1,573 spare cells and 339 tie and diode cells: 1,912 of the base's 47,425
-instances other than fill (4.0 %), with 29,770 um2 of area (4.0 % of the
+1,561 spare cells and 342 tie and diode cells: 1,903 of the base's 47,096
+instances other than fill (4.0 %), with 29,685 um2 of area (4.0 % of the
 standard-cell area). The floorplan
 and scan target check matches every cell of the need with two spares of its
 master, and for a register of its clock, within 150 um, each spare serving
@@ -988,9 +991,10 @@ that timing-driven global placement's buffer removal never sees them. The
 spare gates, ties and diodes are kept out of every repair; the flops stay
 free so that the tree builder can move their clock pins to its leaves.
 
-The base's tree now has leaves of at most six loads, as the speed grade's,
-and keeps 3,137 free places on ``pix_clk`` leaves and 113 on ``hclk``
-leaves (run ``spare_1``). Its weak drivers are sized after the tree and in
+The base's tree has leaves of at most six loads, as the speed grade's,
+apart from one ``pix_clk`` trunk net that drives five buffers and the
+clocks of LB2 and LB3 (seven loads), and keeps 3,132 free places on
+``pix_clk`` leaves and 161 on ``hclk`` leaves (run ``full_17``). Its weak drivers are sized after the tree and in
 the routed timing ECO, as the compact derivative's (section Compact
 derivative, Clock tree), set in the base's own configuration.
 
