@@ -72,3 +72,20 @@ full_12_fast,094e3bf,sign-off of rccb_fast (clean checkout of all five),0.169,0.
 full_12_compact,094e3bf,sign-off of rccb_compact (clean checkout of all five),0.501,0.000,0.109,13,0,2212797
 full_12_uhd,094e3bf,sign-off of the clock-gated rccb_uhd (clean checkout of all five),0.653,0.000,0.122,20,0,3350646
 release_uhd_2,094e3bf,release sign-off of the clock-gated rccb_uhd (clean checkout),0.653,0.000,0.122,20,0,3350646
+full_13_fast,1ecedc1,sign-off timing of rccb_fast relaid out with the mended line timer (weak drivers kept),-0.145,-0.293,,,,
+full_13_fast_sized,96e66e7,sign-off timing of rccb_fast with driver sizing after the tree and in the routed ECO,0.150,0.000,0.073,,,
+full_14_eco,da55524,sign-off of rccb_eco on the spares of release 1.3's plan,-0.613,-1.237,,,,
+full_15_base,a4c93e5,sign-off of rccb with the renewed spare plan (clean checkout of all five),0.647,0.000,0.091,,0,2251307
+full_15_eco,a4c93e5,sign-off of rccb_eco on the renewed spares (clean checkout of all five),0.506,0.000,0.091,,0,2251307
+full_15_fast,a4c93e5,sign-off of rccb_fast with driver sizing (clean checkout of all five),0.150,0.000,0.073,,0,2209103
+full_15_compact,a4c93e5,sign-off of rccb_compact (clean checkout of all five; SRAM lead CR0 0.411 ns),0.516,0.000,0.112,,0,2214785
+full_17_base,6c590f4,sign-off of rccb (clean checkout of all five),0.647,0.000,0.091,,0,2251307
+full_17_eco,6c590f4,sign-off of rccb_eco (clean checkout of all five),0.506,0.000,0.091,,0,2251307
+full_17_fast,6c590f4,sign-off of rccb_fast (clean checkout of all five),0.164,0.000,0.079,,0,2208758
+full_17_compact,6c590f4,sign-off of rccb_compact (clean checkout of all five),0.196,0.000,0.112,11,0,2211592
+full_17_uhd,6c590f4,sign-off of the clock-gated rccb_uhd (clean checkout of all five),0.699,0.000,0.126,19,0,3352473
+release_17_rccb,6c590f4,release sign-off of rccb (clean checkout),0.647,0.000,0.091,,0,2251307
+release_17_eco,6c590f4,release sign-off of rccb_eco (clean checkout),0.506,0.000,0.091,,0,2251307
+release_17_fast,6c590f4,release sign-off of rccb_fast (clean checkout),0.164,0.000,0.079,,0,2208758
+release_17_compact,6c590f4,release sign-off of rccb_compact (clean checkout),0.196,0.000,0.112,11,0,2211592
+release_17_uhd,6c590f4,release sign-off of the clock-gated rccb_uhd (clean checkout),0.699,0.000,0.126,19,0,3352473
