@@ -1604,9 +1604,13 @@ Layout
 
 The layout is release 1.4's outline, pins, grid and channels. After global
 placement each gate is moved to the centre of its registers, at most
-31.5 um from it after legalization, and the tree is built below it with
-leaves of at most six loads. Every gate's enable meets its setup at the
-slow corner by at least 3.75 ns. Each SRAM's clock is taken above the
+31.1 um from it after legalization in release 1.6 (run ``full_17``;
+release 1.5: 31.5 um), and the tree is built below it with leaves of at
+most six loads. Every gate's enable meets its setup at the slow corner,
+by at least 2.82 ns in release 1.6 (release 1.5: 3.75 ns). The tables
+below are release 1.5's; release 1.6's figures are in the project's
+table of targets and results and in *RCCB engine integration*, UHD
+derivative. Each SRAM's clock is taken above the
 gate of its capture registers: the lead step passes that gate and joins
 only a net above it, and the lead is measured to the gated capture
 registers' clock.
