@@ -164,7 +164,8 @@ sizing's refusal test, and the project's checks on bad inputs (the lockstep
 and the equivalence jobs each on a wrong enable, the power split on four
 bad inputs among them). `.ci/run` installs what these use and calls `make
 test`; a run from an empty `build/` in a fresh clone with an empty `HOME`
-took 14.0 minutes on commit `1ecedc1` (the line timer's mend) beside a
+took 13.3 minutes alone on commit `99a4074` (release 1.6's README) and
+14.0 minutes on commit `1ecedc1` (the line timer's mend) beside a
 clean-checkout `make signoff`. CI
 leaves to `make signoff` each form's layout after global placement, the
 equivalence, scan shift and four-state reset runs on the final netlists,
